@@ -12,6 +12,23 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) \
   -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_width 14
 
+# No cell goes under the hard blockages along the macro edges, so the taps
+# placed there serve nothing and would fail the placement check.
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(TAP_CELL)} continue
+    set cell [$inst getBBox]
+    if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]
+        || [$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} continue
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "$removed taps removed under macro edge blockages"
+
 # SUPPLY NETS
 add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
 add_global_connection -net VPWR -pin_pattern {^VPB$}

@@ -10,6 +10,8 @@ from openroad import Design, Tech
 
 SIDES = {(0, 1): "N", (1, 0): "E", (0, -1): "S", (-1, 0): "W"}
 QUARTER_TURNS = ["R90", "R270", "MXR90", "MYR90"]
+# global route's default gcell, in met2 tracks
+GCELL_TRACKS = 15
 
 
 def pin_sides(master):
@@ -184,6 +186,33 @@ def main():
     for x0, y0, x1, y1 in soft:
         blockage = odb.dbBlockage_create(block, round(x0 * dbu), round(y0 * dbu), round(x1 * dbu), round(y1 * dbu))
         blockage.setSoft()
+
+    # EDGE BLOCKAGES
+    # Global route blocks every track of a gcell that a macro obstruction
+    # touches, so a cell in a gcell that straddles a macro edge has no track
+    # out of it: 11 overflows of capacity 0 above the lower row. Cells are kept
+    # out of the straddled gcells, from the edge to the next gcell boundary.
+    gcell = GCELL_TRACKS * tech.getDB().getTech().findLayer("met2").getPitch() / dbu
+    die = block.getDieArea()
+    origin_x = die.xMin() / dbu
+    origin_y = die.yMin() / dbu
+    hard = []
+    for p in places:
+        below = origin_y + math.floor((p["y"] - origin_y) / gcell) * gcell
+        above = origin_y + math.ceil((p["y1"] - origin_y) / gcell) * gcell
+        left = origin_x + math.floor((p["x"] - origin_x) / gcell) * gcell
+        right = origin_x + math.ceil((p["x1"] - origin_x) / gcell) * gcell
+        strips = (
+            (left, below, right, p["y"]),
+            (left, p["y1"], right, above),
+            (left, below, p["x"], above),
+            (p["x1"], below, right, above),
+        )
+        hard += [strip for strip in strips if strip[2] - strip[0] > 1e-3 and strip[3] - strip[1] > 1e-3]
+    for x0, y0, x1, y1 in hard:
+        x0, y0 = max(x0, core_x0), max(y0, core_y0)
+        x1, y1 = min(x1, core_x1), min(y1, core_y1)
+        odb.dbBlockage_create(block, round(x0 * dbu), round(y0 * dbu), round(x1 * dbu), round(y1 * dbu))
 
     result = {
         "bands_um": [[round(l, 3), round(r, 3)] for l, r in bands],
