@@ -27,7 +27,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD    := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PY := openroad -python -no_init -no_splash
 
-.PHONY: synth floorplan gpl place ci-flow check-floorplan flow-clean FORCE
+.PHONY: synth floorplan gpl place ci-flow check-floorplan flow-clean FORCE cts route finish handoff signoff
 .NOTPARALLEL: synth floorplan gpl place ci-flow check-floorplan
 .DELETE_ON_ERROR:
 
@@ -125,6 +125,129 @@ flow-clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 FORCE:
+
+# BACK END
+
+cts: $(FLOW_DIR)/3_cts.odb
+route: $(FLOW_DIR)/4_route.odb
+finish: $(FLOW_DIR)/6_final.gds $(REPORTS)/6_final_func_timing.rpt $(REPORTS)/6_final_shift_timing.rpt
+
+BACK_END_SCRIPTS := flow/corners.tcl flow/read_sdc.tcl flow/setup.tcl flow/reports.tcl \
+  flow/finish_timing.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+
+# Timing of one stage in one mode, both corners: STAGE, MODE, SDC, PARASITICS.
+define mode_timing
+	STAGE=$(1) MODE=$(2) SDC_FILE=$(3) PARASITICS=$(4) \
+	  $(OPENROAD) -log $(LOGS)/$(1)_timing_$(2).log flow/finish_timing.tcl
+endef
+
+CTS_SETTINGS := LIB_SLOW LIB_FAST RC_TCL SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS TIE_CELL \
+  PAD_SIGNAL_PINS HOLD_MARGIN SDC_FILE SHIFT_SDC_FILE CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
+  CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_DELAY_BUFFER \
+  CTS_DELAY_STEP CTS_TRIM_BUFFER CTS_TRIM_STEP CTS_BALANCE_QUANTILE CTS_MAX_WIRE
+
+$(STAMPS)/cts.sum: FORCE
+	$(call stamp,flow/cts.tcl flow/cts_bands.tcl $(BACK_END_SCRIPTS),$(CTS_SETTINGS))
+
+$(FLOW_DIR)/3_cts.odb: $(STAMPS)/cts.sum $(FLOW_DIR)/2_place.odb
+	$(OPENROAD) -log $(LOGS)/3_1_cts.log flow/cts.tcl
+	$(call mode_timing,3_cts,func,$(SDC_FILE),placement)
+	$(call mode_timing,3_cts,shift,$(SHIFT_SDC_FILE),placement)
+
+GRT_SETTINGS := $(CTS_SETTINGS) GRT_ADJUSTMENT GRT_CONGESTION_ITERATIONS GRT_SETUP_FLOOR GRT_HOLD_FLOOR \
+  ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN
+ROUTE_SETTINGS := $(GRT_SETTINGS) DRT_END_ITERATION FILL_CELLS
+
+$(STAMPS)/grt.sum: FORCE
+	$(call stamp,flow/route.tcl flow/cts_bands.tcl $(BACK_END_SCRIPTS),$(GRT_SETTINGS))
+
+$(STAMPS)/route.sum: FORCE
+	$(call stamp,flow/route_detail.tcl flow/route_check.py $(BACK_END_SCRIPTS),$(ROUTE_SETTINGS))
+
+# Global route stops before detailed routing on overflow, or on slack below
+# GRT_SETUP_FLOOR or GRT_HOLD_FLOOR, with the congestion report and picture written.
+$(FLOW_DIR)/4_1_grt.odb: $(STAMPS)/grt.sum $(FLOW_DIR)/3_cts.odb
+	$(OPENROAD) -log $(LOGS)/4_1_grt.log flow/route.tcl
+
+$(FLOW_DIR)/4_route.odb: $(STAMPS)/route.sum $(FLOW_DIR)/4_1_grt.odb
+	$(OPENROAD) -log $(LOGS)/4_2_route.log flow/route_detail.tcl
+	$(OPENROAD_PY) flow/route_check.py --db $@ --report $(REPORTS)/4_route_layers.rpt \
+	  2>&1 | tee $(LOGS)/4_3_route_check.log
+	$(call mode_timing,4_route,func,$(SDC_FILE),global_routing)
+	$(call mode_timing,4_route,shift,$(SHIFT_SDC_FILE),global_routing)
+
+FINISH_SETTINGS := $(ROUTE_SETTINGS) TECH_LEF SC_LEF RCX_MAX RCX_MIN SRAM_GDS SC_GDS KLAYOUT_MAP
+
+export SPEF_SS := $(FLOW_DIR)/6_final_ss.spef
+export SPEF_FF := $(FLOW_DIR)/6_final_ff.spef
+
+$(STAMPS)/finish.sum: FORCE
+	$(call stamp,flow/finish.tcl flow/finish_rcx.tcl flow/finish_gds.py $(BACK_END_SCRIPTS),$(FINISH_SETTINGS))
+
+# Database and DEF are written before any extraction, which drops the
+# router's patches. Each corner is extracted in a session of its own.
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/finish.sum $(FLOW_DIR)/4_route.odb
+	$(OPENROAD) -log $(LOGS)/6_1_final.log flow/finish.tcl
+	CORNER=ss RCX_RULES=$(RCX_MAX) SPEF=$(SPEF_SS) $(OPENROAD) -log $(LOGS)/6_2_rcx_ss.log flow/finish_rcx.tcl
+	CORNER=ff RCX_RULES=$(RCX_MIN) SPEF=$(SPEF_FF) $(OPENROAD) -log $(LOGS)/6_3_rcx_ff.log flow/finish_rcx.tcl
+
+$(REPORTS)/6_final_%_timing.rpt: $(FLOW_DIR)/6_final.odb
+	$(call mode_timing,6_final,$*,$(if $(filter shift,$*),$(SHIFT_SDC_FILE),$(SDC_FILE)),spef)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	klayout -b -r flow/finish_gds.py -rd def=$(FLOW_DIR)/6_final.def -rd out=$@ \
+	  -rd report=$(REPORTS)/6_final_gds.rpt 2>&1 | tee $(LOGS)/6_4_gds.log
+
+# HAND-OFF
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SETTINGS := DESIGN LIB_SLOW LIB_FAST SDC_FILE SHIFT_SDC_FILE FILL_CELLS TAP_CELL
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _pg.v _ss.lib _ff.lib _ss.spef _ff.spef \
+  _func.sdc _shift.sdc)
+HANDOFF_LIB_ss := $(LIB_SLOW)
+HANDOFF_LIB_ff := $(LIB_FAST)
+
+handoff: $(HANDOFF_VIEWS)
+
+$(STAMPS)/handoff.sum: FORCE
+	$(call stamp,flow/handoff_abstract.py flow/handoff_lib.tcl flow/read_sdc.tcl $(SDC_FILE) $(SHIFT_SDC_FILE),$(HANDOFF_SETTINGS))
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Abstract and both netlists come from one session.
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v &: \
+  $(STAMPS)/handoff.sum $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(HANDOFF_DIR)
+	$(OPENROAD_PY) flow/handoff_abstract.py --db $(FLOW_DIR)/6_final.odb --lef $(HANDOFF_DIR)/$(DESIGN).lef \
+	  --netlist $(HANDOFF_DIR)/$(DESIGN).v --netlist-pg $(HANDOFF_DIR)/$(DESIGN)_pg.v \
+	  --remove-cells "$(FILL_CELLS) $(TAP_CELL)" 2>&1 | tee $(LOGS)/7_1_abstract.log
+
+# Functional mode, one corner a session
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(STAMPS)/handoff.sum $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(HANDOFF_DIR)
+	CORNER=$* LIBERTY=$(HANDOFF_LIB_$*) SPEF=$(FLOW_DIR)/6_final_$*.spef LIBERTY_OUT=$@ \
+	  $(OPENROAD) -log $(LOGS)/7_2_liberty_$*.log flow/handoff_lib.tcl
+
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/6_final_$*.spef $@
+
+$(HANDOFF_DIR)/$(DESIGN)_func.sdc: $(STAMPS)/handoff.sum
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(SDC_FILE) $@
+
+$(HANDOFF_DIR)/$(DESIGN)_shift.sdc: $(STAMPS)/handoff.sum
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(SHIFT_SDC_FILE) $@
+
+# SIGN-OFF
+
+# The sign-off command, then the scan, four-state, DFM and floorplan checks
+# on the final database. Summary in build/signoff/summary.txt.
+signoff: finish
+	tests/run_signoff.sh
 
 # ---------------------------------------------------------------------------
 # TESTS

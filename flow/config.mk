@@ -56,3 +56,35 @@ export CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS   := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE := 30
 export CTS_CLUSTER_DIAMETER := 60
+# clock gates and the SRAM branch buffers
+export CTS_GATE_CLUSTER_SIZE := 10
+export CTS_GATE_CLUSTER_DIAMETER := 150
+# leaf balancing, ns at ss with their wire: a delay cell for the bulk, whose
+# ss to ff ratio (2.9) is the tree's (2.8), and a clock buffer for the rest
+export CTS_DELAY_BUFFER := sky130_fd_sc_hd__clkdlybuf4s25_1
+export CTS_DELAY_STEP := 0.6
+export CTS_TRIM_BUFFER := sky130_fd_sc_hd__clkbuf_4
+export CTS_TRIM_STEP := 0.25
+export CTS_BALANCE_QUANTILE := 0.95
+# clock wires are split above this length (um) once the SRAM branch is in
+export CTS_MAX_WIRE  := 800
+# global route: capacity taken off each layer, and the gate before detailed
+# routing (ns at ss for setup, at ff for hold)
+export GRT_ADJUSTMENT := met1 0.25 met2 0.2 met3 0.0 met4 0.0
+export GRT_CONGESTION_ITERATIONS := 100
+export GRT_SETUP_FLOOR := -0.1
+export GRT_HOLD_FLOOR := -0.02
+export ANTENNA_DIODE := sky130_fd_sc_hd__diode_2
+export ANTENNA_ITERATIONS := 5
+export ANTENNA_MARGIN := 30
+export DRT_END_ITERATION := 64
+export FILL_CELLS    := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# FINISH AND HAND-OFF
+# OpenRCX rules for the slow corner (max RC) and the fast corner (min RC)
+export RCX_MAX       := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export RCX_MIN       := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+# The kit's cell GDS. The platform's copy holds every shape of inv_2, nor2_2, nand2_2 and conb_1 twice.
+export SC_GDS        := $(SC_DIR)/gds/sky130_fd_sc_hd.gds
+export SRAM_GDS      := $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
+export KLAYOUT_MAP   := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map

@@ -1,0 +1,186 @@
+# Trunk nets may use met3 and met4 only, and a band has no met4, so a trunk
+# pin under a band asks for vertical met4 where there is none: global route
+# saw 795 met4 overflows at 30 iterations, and 2 with clocks on met1 to met4.
+# Every cell on a trunk net is moved out of its band to the side with more
+# room, spread over a strip of up to 60 um in the order it had inside the
+# band, so that no single column takes them all; the caller legalizes.
+proc clock_cells_out_of_bands {{lock 0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set site [[lindex [$block getRows] 0] getSite]
+  set gap [expr {10 * [$site getWidth]}]
+  set strip [expr {60 * $dbu}]
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "met4"} {
+      lappend bands [list [$box xMin] [$box xMax]]
+    }
+  }
+  if {![llength $bands]} {
+    utl::error FLW 13 "no met4 band obstructions found"
+  }
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+  }
+  set core [$block getCoreArea]
+  set moved 0
+  set seen {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set trunk 1
+    set cells {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isInputSignal] && ([$master isBlock]
+          || ([$master isSequential] && [$master findMTerm GCLK] eq "NULL"))} {
+        set trunk 0
+        break
+      }
+      lappend cells $inst
+    }
+    if {!$trunk} continue
+    foreach inst $cells {
+      if {[dict exists $seen $inst] || [$inst isFixed]} continue
+      dict set seen $inst 1
+      if {$lock} {
+        $inst setPlacementStatus FIRM
+        continue
+      }
+      set box [$inst getBBox]
+      foreach band $bands {
+        lassign $band left right
+        # The free width beside the band at this height, up to the next band,
+        # macro or core edge, decides the side.
+        set west_end [$core xMin]
+        set east_end [$core xMax]
+        foreach other [concat $bands [lmap macro $macros {
+            if {[$macro yMax] <= [$box yMin] || [$macro yMin] >= [$box yMax]} continue
+            list [$macro xMin] [$macro xMax]}]] {
+          lassign $other x0 x1
+          if {$x1 <= $left} { set west_end [expr {max($west_end, $x1)}] }
+          if {$x0 >= $right} { set east_end [expr {min($east_end, $x0)}] }
+        }
+        # A narrow channel between the band and a macro counts as part of the
+        # band when the far side is wide: a trunk net from the channel to the
+        # far side would cross the band with a vertical step, and global
+        # route puts such steps on met4 inside the band.
+        set narrow [expr {80 * $dbu}]
+        set zone_left $left
+        set zone_right $right
+        if {$left - $west_end < $narrow && $east_end - $right >= $narrow} { set zone_left $west_end }
+        if {$east_end - $right < $narrow && $left - $west_end >= $narrow} { set zone_right $east_end }
+        if {[$box xMax] <= $zone_left || [$box xMin] >= $zone_right} continue
+        set width [$box getDX]
+        set depth [expr {max(0.0, min(1.0, double([$box xMin] - $left) / ($right - $left)))}]
+        if {$east_end - $right > $left - $west_end} {
+          set room [expr {min($strip, $east_end - $right - 2 * $gap - $width)}]
+          set x [expr {$right + $gap + int((1.0 - $depth) * max($room, 0))}]
+        } else {
+          set room [expr {min($strip, $left - $west_end - 2 * $gap - $width)}]
+          set x [expr {$left - $gap - $width - int($depth * max($room, 0))}]
+        }
+        $inst setLocation $x [$box yMin]
+        incr moved
+        break
+      }
+    }
+  }
+  puts "$moved clock trunk cells moved out of the met4 bands"
+  return $moved
+}
+
+# The legalizer pushes some moved cells back over a band edge, so the move is
+# repeated until none is left, and the trunk cells are then held FIRM so that
+# later legalization leaves them in place.
+proc keep_clock_cells_out_of_bands {} {
+  for {set round 0} {$round < 5} {incr round} {
+    if {![clock_cells_out_of_bands]} break
+    detailed_placement
+  }
+  if {$round == 5} {
+    utl::warn FLW 14 "clock trunk cells still inside the met4 bands after five rounds"
+  }
+  clock_cells_out_of_bands 1
+}
+
+# Global route plans a trunk net in two dimensions first, where a band still
+# has met2, so the vertical step of a net that crosses a band can land inside
+# it and then finds no met4 (43 such overflows after the moves above). Loads
+# on the far side of a band from their driver are therefore handed to a
+# buffer just past the band at the driver's height: the driver's part
+# crosses the band straight on met3, and the rest stays on the far side.
+proc split_band_crossings {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {5 * $dbu}]
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "met4"} {
+      lappend bands [list [$box xMin] [$box xMax]]
+    }
+  }
+  set bands [lsort -integer -index 0 $bands]
+  set inserted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set box [[$driver getInst] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [$box yMin]
+    # The first band between the driver and any load decides the split.
+    set split ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach band $bands {
+        lassign $band left right
+        if {min($driver_x, $load_x) < $left && max($driver_x, $load_x) > $right} {
+          set distance [expr {$driver_x < $left ? $left - $driver_x : $driver_x - $right}]
+          if {$split eq "" || $distance < [lindex $split 2]} {
+            set split [list $left $right $distance]
+          }
+        }
+      }
+    }
+    if {$split eq ""} continue
+    lassign $split left right
+    set east [expr {$driver_x < $left}]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {($east && $load_x > $right) || (!$east && $load_x < $left)} {
+        lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set x [expr {$east ? $right + $gap : $left - $gap}]
+    set name clkbuf_cross_[incr ::band_crossings]
+    set buffer [insert_buffer -buffer_cell $::env(CTS_TRIM_BUFFER) -load_pins $far \
+      -location [list [expr {$x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net]
+    foreach iterm [[sta::sta_to_db_inst $buffer] getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { [$iterm getNet] setSigType CLOCK }
+    }
+    incr inserted
+  }
+  puts "$inserted trunk nets split at a band crossing"
+  return $inserted
+}
+
+# Moves and splits, until neither finds anything or five rounds have passed.
+proc untangle_bands {} {
+  for {set round 0} {$round < 5} {incr round} {
+    set changed [split_band_crossings]
+    detailed_placement
+    incr changed [clock_cells_out_of_bands]
+    detailed_placement
+    if {!$changed} break
+  }
+}

@@ -1,0 +1,123 @@
+set flow [file dirname [info script]]
+source $flow/corners.tcl
+read_db $::env(FLOW_DIR)/3_cts.odb
+set ::clock_tree_built 1
+source $flow/read_sdc.tcl
+source $flow/setup.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set reports $::env(FLOW_DIR)/reports
+
+# CLOCK LAYERS
+lassign [split $::env(CLOCK_LAYERS) -] bottom top
+set stored [list [$block getMinLayerForClock] [$block getMaxLayerForClock]]
+set wanted [list [[$tech findLayer $bottom] getRoutingLevel] [[$tech findLayer $top] getRoutingLevel]]
+if {$stored ne $wanted} {
+  utl::error FLW 20 "clock layer range is levels $stored, expected $wanted ($::env(CLOCK_LAYERS))"
+}
+
+# Overflow is read back from the router's own congestion table, the last
+# one printed.
+proc route_overflow {text} {
+  set overflow ""
+  foreach {line total} [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} $text] {
+    set overflow $total
+  }
+  if {$overflow eq ""} {
+    utl::error FLW 21 "no congestion table found in the global route output"
+  }
+  return $overflow
+}
+
+# Legalization after the tree may have nudged clock cells back into a band.
+source $flow/cts_bands.tcl
+keep_clock_cells_out_of_bands
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+proc route_all {} {
+  global reports
+  global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+    -congestion_report_file $reports/4_1_grt_congestion.rpt -allow_congestion -verbose
+}
+utl::teeStringBegin
+route_all
+set first_route [utl::teeStringEnd]
+
+# BAND CROSSINGS
+# Split the trunk nets whose routes step through a band, then route again.
+set ::band_crossings 0
+if {[split_band_crossings]} {
+  detailed_placement
+  utl::teeStringBegin
+  route_all
+  set first_route [utl::teeStringEnd]
+}
+set first_overflow [route_overflow $first_route]
+# Incremental routes print their congestion table only when verbose.
+grt::set_verbose 1
+puts "global route overflow: $first_overflow"
+
+# TIMING REPAIR ON GLOBAL ROUTES
+# Slew and timing are repaired against the routed estimate; each round is
+# legalized and its moved nets routed again.
+utl::teeStringBegin
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# ANTENNAS
+# The SRAM view gives each input a gate area, so nets into the macros count.
+repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+  -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose -report_file_name $reports/4_1_grt_check.rpt
+set repair_route [utl::teeStringEnd]
+set overflow [route_overflow $repair_route]
+
+# New buffers and diodes join the supply nets.
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+set stage 4_1_grt
+source $flow/reports.tcl
+set handle [open $reports/4_1_grt_overflow.rpt w]
+puts $handle "global route overflow: $first_overflow after the first route, $overflow after repair"
+puts $handle ""
+foreach text [list $first_route $repair_route] {
+  puts $handle [join [regexp -all -inline -line {^(?:Layer|[-]{20,}|li1|met[1-5]|Total)\s.*$} $text] \n]
+  puts $handle ""
+}
+close $handle
+set picture $reports/4_1_grt.png
+save_image -width 2400 -display_option [list "Heat Maps/Routing Congestion" true] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} -display_option {Tracks/* false} $picture
+
+# GATE
+# Detailed routing starts only without overflow and with timing nearly met.
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set reasons {}
+if {$overflow > 0} { lappend reasons "overflow $overflow" }
+if {$setup < $::env(GRT_SETUP_FLOOR)} { lappend reasons [format "setup %.3f ns" $setup] }
+if {$hold < $::env(GRT_HOLD_FLOOR)} { lappend reasons [format "hold %.3f ns" $hold] }
+if {[llength $reasons]} {
+  write_db $::env(FLOW_DIR)/4_1_grt_rejected.odb
+  utl::error FLW 22 "global route rejected ([join $reasons {, }]); see 4_1_grt_overflow.rpt and 4_1_grt.png"
+}
+write_db $::env(FLOW_DIR)/4_1_grt.odb

@@ -15,6 +15,9 @@ lives in `flow/config.mk`, grouped by stage. Outputs go to `build/synth/` and `b
 | `make place` | `build/flow/2_place.odb` | scan stitching, repair, legalization, setup and hold repair |
 | `make ci-flow` | checks on `2_1_gpl.odb` | synthesis, floorplan and global placement, then the CI checks |
 | `make check-floorplan` | report on stdout | `flow/check_floorplan.py` on `2_place.odb` |
+| `make finish` | `build/flow/6_final.odb`, `.def`, `.gds`, SPEF per corner | write-out, extraction, GDS stream, timing on the SPEF |
+| `make handoff` | `build/handoff/` | abstract, netlists, Liberty per corner, SPEF, SDC, GDS |
+| `make signoff` | `build/signoff/summary.txt` | everything through `make finish`, then the sign-off command and our own checks |
 
 `LANES` is set on the command line (`make place LANES=5`). Every OpenROAD run uses 8 threads.
 A stage reruns only when the content of its inputs changes: `build/flow/stamps/STAGE.sum` holds
@@ -184,3 +187,77 @@ on any miss or on anything it cannot read:
 
 `tests/cases/floorplan_bad/run.sh` slides bank 0 into the band beside it and turns bank 5 so
 that its read data faces away from the spine, then expects the check to fail on both.
+
+## Finish
+
+`finish.tcl` reads `4_route.odb`, joins every cell to the supply nets and writes `6_final.odb`
+and `6_final.def`. Both are written before any extraction, because `extract_parasitics` drops
+the router's patches. The DEF keeps the met4 band obstructions.
+
+Each corner is extracted by OpenRCX in a session of its own, which never writes the database
+back:
+
+| Corner | Rules | SPEF |
+|---|---|---|
+| ss_100C_1v60 | `rules.openrcx.sky130A.max.calibre` (max RC) | `6_final_ss.spef` |
+| ff_n40C_1v95 | `rules.openrcx.sky130A.min.calibre` (min RC) | `6_final_ff.spef` |
+
+The rules are the kit's, from `$PDK_ROOT/sky130A/libs.tech/openlane`. A SPEF that holds fewer
+nets than the database has routed signal nets stops the stage. A database without any routed
+net gets a warning and no SPEF, so the timing step after it stops.
+
+KLayout streams the DEF with the kit's LEF/DEF layer map (`sky130A.map`). The LEFs are given by
+their full paths, because a LEF path in a `.lyt` counts from the DEF's folder, and a LEF that is
+not found only warns and leaves the GDS without vias. The cells' LEF abstracts are then replaced
+by the kit's GDS of sky130_fd_sc_hd and of the SRAM. The stream stops on a cell without layout,
+on a placed DEF component that is missing from the GDS, or on wires without any via cell.
+Blockages and obstructions are not streamed. `reports/6_final_gds.rpt` lists instances, via
+cells and shapes per layer.
+
+`finish_timing.tcl` then times each mode on `6_final.odb` with both SPEF files, ss for setup and
+ff for hold, and writes `6_final_func_timing.rpt`, `6_final_shift_timing.rpt` and the path
+reports.
+
+## Hand-off
+
+`make handoff` writes the views for the chip team into `build/handoff/` from `6_final`:
+
+| File | Contents |
+|---|---|
+| `nerine_ccs.gds` | the layout, a copy of `6_final.gds` |
+| `nerine_ccs.lef` | abstract from `write_abstract_lef`: pins, size, obstructions |
+| `nerine_ccs.v` | netlist without supply connections, fill and taps, for timing and simulation |
+| `nerine_ccs_pg.v` | netlist with VPWR and VGND on every cell, fill and taps included, for LVS |
+| `nerine_ccs_ss.lib`, `nerine_ccs_ff.lib` | functional-mode timing models from `write_timing_model` |
+| `nerine_ccs_ss.spef`, `nerine_ccs_ff.spef` | the extracted parasitics |
+| `nerine_ccs_func.sdc`, `nerine_ccs_shift.sdc` | the block's constraint files, unchanged |
+
+The met4 band obstructions are taken out of the session's copy before the abstract is written,
+so the bands are open to chip routing as the integration notes promise. The step fails if any
+met4 shape of the abstract lies in a band, if the pins differ from the block's ports, or if the
+size differs from the die. The abstract carries no antenna values, so the chip's antenna check
+does not see the gate area behind the block's inputs.
+
+Each Liberty view is written in an OpenROAD session with only its own corner loaded, because
+with both loaded the fast view gets the slow clock-to-output. The SDC is read from a copy
+without `set_driving_cell`, which `write_timing_model` would otherwise add to every arc. Only
+functional mode is modelled (`scan_en` and `test_mode` held at 0), and there is no typical
+view. The SRAM has a typical view only, so SRAM paths in both views are estimates. Both SDC
+files source `/opt/signoff/sdc.tcl` for `at_mean_arrival`, which the chip team needs as well.
+
+## Sign-off
+
+`make signoff` builds through `make finish` and then runs `tests/run_signoff.sh`. Every part
+runs even after an earlier one fails, and the script exits non-zero if any failed:
+
+| Part | Runs | Output in `build/signoff/` |
+|---|---|---|
+| signoff | `signoff run signoff/nerine_ccs.toml -D layout=build/flow/6_final --out build/signoff/full`, all checks, both modes | `full/`, `full.log` |
+| scan | `tests/scan/run.sh` on `6_final.odb` with `scan_chains.json` | `scan.log` |
+| fourstate | `tests/fourstate/run.sh` on the RTL | `fourstate.log` |
+| dfm | `flow/dfm_table.py` on `6_final.odb`, routed rules included | `dfm_table.rst`, `dfm_table.json` |
+| floorplan | `flow/check_floorplan.py` on `6_final.odb` | `floorplan.log` |
+
+Only SIGNOFF PASS counts as a pass for the first part. SIGNOFF OPEN exits 0 but is recorded as
+a failure, since pending items are not signed off. `summary.txt` lists each part with its result,
+its time and the commit.
