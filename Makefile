@@ -129,7 +129,7 @@ FORCE:
 # BACK END
 
 cts: $(FLOW_DIR)/3_cts.odb
-route: $(FLOW_DIR)/4_route.odb
+route: $(FLOW_DIR)/4_route.odb $(REPORTS)/4_route_layers.rpt
 finish: $(FLOW_DIR)/6_final.gds $(REPORTS)/6_final_func_timing.rpt $(REPORTS)/6_final_shift_timing.rpt
 
 BACK_END_SCRIPTS := flow/corners.tcl flow/read_sdc.tcl flow/setup.tcl flow/reports.tcl \
@@ -156,13 +156,13 @@ $(FLOW_DIR)/3_cts.odb: $(STAMPS)/cts.sum $(FLOW_DIR)/2_place.odb
 
 GRT_SETTINGS := $(CTS_SETTINGS) GRT_ADJUSTMENT GRT_CONGESTION_ITERATIONS GRT_SETUP_FLOOR GRT_HOLD_FLOOR \
   ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN
-ROUTE_SETTINGS := $(GRT_SETTINGS) DRT_END_ITERATION FILL_CELLS
+ROUTE_SETTINGS := $(GRT_SETTINGS) DRT_END_ITERATION EDGE_FENCE_WIDTH EDGE_FENCE_GAP FILL_CELLS
 
 $(STAMPS)/grt.sum: FORCE
 	$(call stamp,flow/route.tcl flow/cts_bands.tcl $(BACK_END_SCRIPTS),$(GRT_SETTINGS))
 
 $(STAMPS)/route.sum: FORCE
-	$(call stamp,flow/route_detail.tcl flow/route_check.py $(BACK_END_SCRIPTS),$(ROUTE_SETTINGS))
+	$(call stamp,flow/route_detail.tcl $(BACK_END_SCRIPTS),$(ROUTE_SETTINGS))
 
 # Global route stops before detailed routing on overflow, or on slack below
 # GRT_SETUP_FLOOR or GRT_HOLD_FLOOR, with the congestion report and picture written.
@@ -171,10 +171,14 @@ $(FLOW_DIR)/4_1_grt.odb: $(STAMPS)/grt.sum $(FLOW_DIR)/3_cts.odb
 
 $(FLOW_DIR)/4_route.odb: $(STAMPS)/route.sum $(FLOW_DIR)/4_1_grt.odb
 	$(OPENROAD) -log $(LOGS)/4_2_route.log flow/route_detail.tcl
-	$(OPENROAD_PY) flow/route_check.py --db $@ --report $(REPORTS)/4_route_layers.rpt \
-	  2>&1 | tee $(LOGS)/4_3_route_check.log
+
+# The layer check and the timing reports have a rule of their own, so that a
+# failing check never deletes the routed database.
+$(REPORTS)/4_route_layers.rpt: flow/route_check.py $(FLOW_DIR)/4_route.odb
 	$(call mode_timing,4_route,func,$(SDC_FILE),global_routing)
 	$(call mode_timing,4_route,shift,$(SHIFT_SDC_FILE),global_routing)
+	$(OPENROAD_PY) flow/route_check.py --db $(FLOW_DIR)/4_route.odb --report $@ \
+	  2>&1 | tee $(LOGS)/4_3_route_check.log
 
 FINISH_SETTINGS := $(ROUTE_SETTINGS) TECH_LEF SC_LEF RCX_MAX RCX_MIN SRAM_GDS SC_GDS KLAYOUT_MAP
 

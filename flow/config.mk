@@ -77,7 +77,12 @@ export GRT_HOLD_FLOOR := -0.02
 export ANTENNA_DIODE := sky130_fd_sc_hd__diode_2
 export ANTENNA_ITERATIONS := 5
 export ANTENNA_MARGIN := 30
-export DRT_END_ITERATION := 64
+# the count stood at about 700 from iteration 20 on (run r04)
+export DRT_END_ITERATION := 30
+# met4 blockage outside the SRAM's long sides during detailed route: width,
+# and the opening either side of each connected pin's centre (um)
+export EDGE_FENCE_WIDTH := 0.45
+export EDGE_FENCE_GAP := 0.5
 export FILL_CELLS    := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 # FINISH AND HAND-OFF

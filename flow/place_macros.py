@@ -86,7 +86,6 @@ def main():
     dbu = block.getDbUnitsPerMicron()
     to_um = 1.0 / dbu
     grid = tech.getDB().getTech().getManufacturingGrid() * to_um
-    site_width = block.getRows()[0].getSite().getWidth() * to_um
     core = block.getCoreArea()
     die = block.getDieArea()
     core_x0, core_y0, core_x1, core_y1 = (v * to_um for v in (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
@@ -141,6 +140,17 @@ def main():
     width = master.getHeight() * to_um   # quarter turn
     height = master.getWidth() * to_um
 
+    # PIN GRID
+    # The router enters the 0.38 um met4 pins on the long sides with a via3 at
+    # a met4 half track. Both long sides sit 0.12 um outside a half track, so
+    # that the via clears the met3 obstruction 0.62 um inside the edge, and the
+    # pin centres sit on met3 tracks, so that the via needs no jog.
+    half = step / 2
+    inset = on_grid((width - math.floor(width / half + 1e-9) * half) / 2, grid)
+    met3_grid = block.findTrackGrid(tech.getDB().getTech().findLayer("met3"))
+    met3_origin, _, met3_step = met3_grid.getGridPatternY(0)
+    met3_origin, met3_step = met3_origin * to_um, met3_step * to_um
+
     # A macro edge 0.8 um above a multiple of 6.9 um routed cleanly on this kit.
     def row_friendly(bottom):
         top = round((bottom + height - 0.8) / 6.9) * 6.9 + 0.8
@@ -156,10 +166,14 @@ def main():
         inst = banks[bank]
         column = bank % 4
         left, right = columns[column]
-        x = on_grid((left + right - width) / 2, site_width)
+        x = on_grid(origin + on_grid((left + right - width) / 2 - origin, half) - inset, grid)
         y = rows[bank // 4]
         orient = facing["E"] if column < 2 else facing["W"]
         inst.setOrient(orient)
+        inst.setLocation(round(x * dbu), round(y * dbu))
+        pin = inst.findITerm("dout1[0]").getBBox()
+        centre = (pin.yMin() + pin.yMax()) / 2 * to_um
+        y = on_grid(y + met3_origin + round((centre - met3_origin) / met3_step) * met3_step - centre, grid)
         inst.setLocation(round(x * dbu), round(y * dbu))
         inst.setPlacementStatus("FIRM")
         box = inst.getBBox()
