@@ -155,20 +155,18 @@ class Check:
 
     def _wire_boxes(self, wire):
         found = []
-        try:
-            import odb
-            decoder = odb.dbWireShapeItr()
-            decoder.begin(wire)
-            while True:
-                shape = odb.dbShape()
-                if not decoder.next(shape):
-                    break
+        import odb
+        path = odb.dbWirePath()
+        step = odb.dbWirePathShape()
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            while paths.getNextShape(step):
+                shape = step.shape
                 if not shape.isVia() and shape.getTechLayer().getName() == "met4":
                     x0 = shape.xMin() / self.dbu
                     if self.in_band(x0, shape.xMax() / self.dbu):
                         found.append(x0)
-        except AttributeError:
-            raise RuntimeError("routed wires cannot be decoded in this OpenROAD build")
         return found
 
     # KEEP-OUTS

@@ -13,14 +13,14 @@ def layer_range(text):
 
 
 def wire_shapes(wire):
-    itr = odb.dbWireShapeItr()
-    itr.begin(wire)
-    while True:
-        shape = odb.dbShape()
-        if not itr.next(shape):
-            return
-        if not shape.isVia():
-            yield shape
+    path = odb.dbWirePath()
+    step = odb.dbWirePathShape()
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(step):
+            if not step.shape.isVia():
+                yield step.shape
 
 
 def is_trunk(net):
