@@ -210,6 +210,12 @@ Macros
    rows and channels take 40 + 683.1 + 60 + 683.1 = 1,466 um, which leaves a logic band of
    about 274 um along the north edge.
 
+Macro edges
+   Global route blocks every track of a gcell (15 met2 tracks, 6.9 um) that a macro
+   obstruction touches. A cell in a gcell that straddles a macro edge then has no track out
+   of it, so hard placement blockages cover each straddled gcell along every macro edge, and
+   the taps under them are removed.
+
 Logic
    The north band holds the configuration at its west end near its pins, the capture
    registers, projection array and quantizer under the capture pins west of centre, and the
@@ -222,6 +228,23 @@ Pins
    capture bus with channel 0 westmost, then ``req_ready``, then the request and
    reconstruction buses grouped by lane. The west edge carries AHB, clocks, resets, test and
    scan pins on met3.
+
+Clock tree
+----------
+
+Both clocks enter on the west edge, and each port gets a root buffer beside its pin. The
+tree is built with the SRAM clock pins taken off the clock nets, because the tree builder
+would otherwise put them on one macro tree with the clock gates and clock them apart from the
+flip-flops. The SRAM pins then hang on a branch of their own from the root, through a branch
+buffer in the spine and one buffer beside each pin.
+
+The builder balances gated branches only coarsely, so each leaf driver whose flip-flops arrive
+early gets delay cells (``clkdlybuf4s25_1``, whose ss to ff ratio matches the tree's) ahead of
+it, up to the 95th percentile of the arrivals at ss. Every cell on a trunk net is moved out of
+the met4 bands, and a trunk net that would step through a band is split by a buffer just past
+it, so that its part across the band runs straight on met3. The trunk nets carry the met3 to
+met4 clock layer range. Port budgets are read again once the tree is built, since they count
+from the mean clock arrival.
 
 Size
 ----

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Timing is at ss_100C_1v60 in ``func`` with
-ideal clocks and placement parasitics (SRAM on its typical-only view, so SRAM paths are
-estimates). Hold is at ff_n40C_1v95. Overflow and DRC need routing, which these runs did not
-reach.
+Each row is one run of the flow on the full design. Timing is at ss_100C_1v60 in ``func``
+(SRAM on its typical-only view, so SRAM paths are estimates), hold at ff_n40C_1v95, both from
+the last stage that the run reached: ideal clocks and placement parasitics for r01 and r02,
+global route parasitics for r04, extracted parasitics in the sign-off run for r05. DRC is the
+detailed router's own count.
 
 .. list-table::
    :header-rows: 1
@@ -42,5 +43,30 @@ reach.
      - not routed
      - 35,449
      - 44.75%
+   * - r03
+     - 07e8583 (floorplan before 456bcda)
+     - global route, stopped
+     - +1.007 (clock tree)
+     - +1.194 (clock tree)
+     - 0.000
+     - +0.047 (clock tree)
+     - 74
+     - not routed
+     - 37,626
+     - 45.33%
+   * - r04
+     - 07e8583
+     - detailed route, stopped
+     - +0.796
+     - +1.056
+     - 0.000
+     - -0.004
+     - 0
+     - about 690, not converging
+     - 41,702
+     - 45.56%
 
-Records: ``r01_first_placement.rst`` (LANES, outline, the scan output budget).
+Records: ``r01_first_placement.rst`` (LANES, outline, the scan output budget),
+``r03_global_route_at_macro_edges.rst`` (clock tree, overflow at the macro edges),
+``r05_first_full_pass.rst`` (detailed route at the SRAM pins, GDS and the first whole sign-off
+run).

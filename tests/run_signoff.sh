@@ -31,7 +31,9 @@ part() {
 # SIGN-OFF COMMAND
 # Only SIGNOFF PASS counts. OPEN also exits 0, with its failures pending.
 start=$SECONDS
-signoff run signoff/nerine_ccs.toml -D layout=$flow/6_final --out $out/full 2>&1 | tee $out/full.log
+# SIGNOFF_ARGS passes more options, such as --record after a change that moves
+# the main figures (runs/signoff.csv).
+signoff run signoff/nerine_ccs.toml -D layout=$flow/6_final --out $out/full ${SIGNOFF_ARGS:-} 2>&1 | tee $out/full.log
 verdict=$(grep -E '^SIGNOFF [A-Z]+' $out/full.log | tail -1)
 if [[ $verdict == "SIGNOFF PASS"* ]]; then
     record signoff pass $((SECONDS - start)) "$verdict"
