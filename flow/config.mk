@@ -25,6 +25,8 @@ export FLOP_DONT_USE := sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_s
 
 # FLOORPLAN
 export CORE_UTILIZATION := 0.45
+# fixed at RTL freeze: die 3,459.84 x 1,729.92 um
+export CORE_HEIGHT   := 1708.16
 export UTILIZATION_TOLERANCE := 0.01
 # taps, scan, clock tree and repair buffers over the synthesized cell area
 export CELL_AREA_GROWTH := 0.25

@@ -61,6 +61,14 @@ def main():
     aspect = float(os.environ["ASPECT_RATIO"])
     margin = float(os.environ["DIE_MARGIN"])
     core_height = snap_up(math.sqrt(core_area / aspect), row_height)
+    # The outline is fixed since RTL freeze: the sized core is then only a
+    # check that the netlist still fits it.
+    fixed = os.environ.get("CORE_HEIGHT", "")
+    if fixed:
+        if core_height > float(fixed) + 1e-6:
+            raise SystemExit(f"outline: the cells need a core {core_height:.2f} um high, "
+                             f"over the fixed {float(fixed):.2f} um")
+        core_height = snap_up(float(fixed), row_height)
     margin_y = snap_up(margin, row_height)
     die_height = core_height + 2 * margin_y
     die_width = aspect * die_height
@@ -83,6 +91,7 @@ def main():
         "macro_area_um2": round(macro_area, 1),
         "tap_share": round(tap_share, 5),
         "cell_area_growth": growth,
+        "fixed_core_height_um": float(fixed) if fixed else None,
         "target_utilization": utilization,
         "die_um": [round(v * to_um, 3) for v in (die_box.xMin(), die_box.yMin(), die_box.xMax(), die_box.yMax())],
         "core_um": [round(v * to_um, 3) for v in (core_box.xMin(), core_box.yMin(), core_box.xMax(), core_box.yMax())],

@@ -132,3 +132,19 @@ reason = "the slave never signals ERROR, so HRESP is always OKAY"
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "HTRANS bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY, and a register slave treats SEQ as NONSEQ"
+
+# OUTLINE
+# Fixed at RTL freeze: a die of 3,459.84 x 1,729.92 um.
+[[goal]]
+figure = "die_width_um"
+min = 3459.83
+max = 3459.85
+
+[[goal]]
+figure = "die_height_um"
+min = 1729.91
+max = 1729.93
+
+[[goal]]
+figure = "die_area_um2"
+max = 5985247
