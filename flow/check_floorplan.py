@@ -431,7 +431,7 @@ class Check:
             name = driver.getMaster().getName()
             if re.search(r"__s?dlclkp_", name):
                 net = driver.findITerm("CLK").getNet()
-            elif re.search(r"__(clk)?(buf|inv)\w*_\d+$|__dly", name):
+            elif re.search(r"__(clk)?(buf|inv|dlybuf)\w*_\d+$|__dly", name):
                 net = next(i.getNet() for i in driver.getITerms() if i.isInputSignal())
             else:
                 return None
