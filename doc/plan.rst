@@ -192,6 +192,30 @@ plus 25% for taps, scan, clock tree and repair, which gives a die of 3,459.84 x 
 a core of 3,415.96 x 1,708.16 um (run r02). The placed design fills 44.75% of it. The numbers
 below are written for the trial core and scale with the width.
 
+The RTL is frozen, and with it the outline, the band grid and the macro places of run r06,
+which routed at 45.63% utilization (taps, clock, repair buffers and antenna diodes included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fixed value
+   * - Die
+     - 3,459.84 x 1,729.92 um (5,985,246 um2), origin at 0, 0
+   * - Core
+     - (22.08, 10.88) to (3,438.04, 1,719.04) um, 1,708.16 um high (``CORE_HEIGHT``)
+   * - met4 bands
+     - 171.12 um wide at a pitch of 683.19 um, half bands of 85.56 um inside the core edges,
+       930 of 3,713 met4 tracks (25.05%)
+   * - Macro columns (lower left x)
+     - 155.36, 838.46 (turned R270), 2,204.66, 2,887.76 um (turned MYR90)
+   * - Macro rows (lower left y)
+     - 49.11 um (banks 4 to 7), 794.39 um (banks 0 to 3)
+
+The floorplan now only checks that the synthesized cells still fit this core and stops
+otherwise. After freeze an RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
+
 Reserved met4 bands
    A quarter of the width is reserved in five bands' worth of W/20 (174 um) at a pitch of W/5
    (696 um), symmetric about the centre, so the core edges carry half bands of 87 um. That

@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow on the full design. Timing is at ss_100C_1v60 in ``func``
 (SRAM on its typical-only view, so SRAM paths are estimates), hold at ff_n40C_1v95, both from
 the last stage that the run reached: ideal clocks and placement parasitics for r01 and r02,
-global route parasitics for r04, extracted parasitics in the sign-off run for r05. DRC is the
+global route parasitics for r04, extracted parasitics in the sign-off run for r06. DRC is the
 detailed router's own count.
 
 .. list-table::
@@ -65,8 +65,32 @@ detailed router's own count.
      - about 690, not converging
      - 41,702
      - 45.56%
+   * - r05
+     - 07e8583, 30 iterations
+     - detailed route, database lost
+     - +0.796 (global route)
+     - +1.056 (global route)
+     - 0.000
+     - -0.004 (global route)
+     - 0
+     - 1,377
+     - not recorded
+     - not recorded
+   * - r06
+     - dbb629e, sign-off at 3217582
+     - GDS and sign-off (SIGNOFF FAIL)
+     - +0.035
+     - +1.641
+     - 0.000
+     - -0.001
+     - 0
+     - 0 (router checker), 0 DRC
+     - 42,951
+     - 45.63%
 
 Records: ``r01_first_placement.rst`` (LANES, outline, the scan output budget),
 ``r03_global_route_at_macro_edges.rst`` (clock tree, overflow at the macro edges),
-``r05_first_full_pass.rst`` (detailed route at the SRAM pins, GDS and the first whole sign-off
-run).
+``r05_detailed_route_at_sram_pins.rst`` (detailed route at the SRAM pins, GDS and the first
+whole sign-off run, r04 to r06), ``r06_dfm_table.rst`` (the DFM table of r06, written by
+``flow/dfm_table.py``). ``signoff.csv`` holds the main figures of r06 as written by the sign-off
+command's ``--record``.

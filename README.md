@@ -9,33 +9,45 @@ Four readback lanes each take one (channel, time index) request per cycle and re
 reconstructed 14-bit sample 8 cycles later. Configuration is over AHB-Lite at 40 MHz. The block
 is hardened flat as one level, `nerine_ccs`, with our own Yosys and OpenROAD stages.
 
-![Placed nerine_ccs: eight SRAMs between the reserved met4 bands, logic in the north band and the centre spine](runs/nerine_ccs_placed.png)
+![Routed nerine_ccs: eight SRAMs between the reserved met4 bands, logic in the north band and the centre spine](runs/nerine_ccs_routed.png)
 
-**Status: not signed off.** The design is placed. Clock tree, routing, GDS and the full
-sign-off run have not been run yet.
+**Status: not signed off.** The first full pass (run r06) went from the synthesized netlist to
+GDS, and the whole sign-off run on it ended in SIGNOFF FAIL with 25 checks passed and four
+failed: antenna, slack, clocks and electrical. Each miss stands in `signoff/pending`. The RTL
+is frozen and the outline is fixed (below).
 
 ## Targets and results
 
-Figures from placement use ideal clocks and placement parasitics, and the SRAM has only a
-typical view, so the SRAM paths are estimates. Runs are in `runs/runs.rst`.
+Figures are from run r06: the layout was built by the flow at commit dbb629e and the sign-off
+command ran on it at commit 3217582 (whose only flow change fixes the outline to the same die).
+The SRAM has only a typical view, so SRAM paths are estimates, and its power is the 4 mW per
+macro of the specification, so power and IR drop are estimates. Runs are in `runs/runs.rst`.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured (r06, sign-off command unless noted) | Met |
 |---|---|---|---|
-| Sample clock | 80 MHz, ss 1.60 V 100 C, 5% OCV, 375 ps | WNS +1.641 ns after placement (estimate) | r02, dd03271 |
-| Fabric clock | 40 MHz, 750 ps | WNS +1.428 ns after placement | r02, dd03271 |
-| Hold at ff | 50 ps uncertainty | WNS +0.067 ns after placement, ideal clocks | r02, dd03271 |
-| Readback latency | at most 9 cycles | 8 cycles (`FIGURE readback_latency_cycles`) | bench, fdc0cbb |
-| Lane rate | 1,000 per mille | 1,000 | bench, fdc0cbb |
-| Capture rate | 250 frames per 1,000 cycles | 250 | bench, fdc0cbb |
-| Planned size | about 36,000 placed cells | 35,449 placed cells, LANES = 4 | r02, dd03271 |
-| Outline | 2:1, long edge north, 45% | die 3,459.84 x 1,729.92 um, 44.75% | r02, dd03271 |
-| Reserved met4 bands | a quarter of the tracks | 25.05%, no block met4 shape inside (estimate from the SRAM abstract) | r02, dd03271 |
-| Padding | one site beside cells with 5 or more signal pins | 0 misses in 5,376 cells | r02, dd03271 |
-| Signal routing met1 to met4, met5 power only, clock trunks on met3 and met4 | | not measured: not routed | |
-| Static IR drop | 3% per rail, 4 mW per SRAM | not measured | |
-| Coverage | 90% lines and branches | 100% lines, 98.2% branches | signoff --only coverage, 3ce32ef |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | signoff --only mutants, 3ce32ef |
-| DRC, LVS, antennas | none | not run | |
+| Sample clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 375 ps | setup WNS +0.035 ns (estimate, SRAM paths) | yes |
+| Fabric clock | 40 MHz, 750 ps | setup WNS +1.641 ns | yes |
+| Hold | ff, 50 ps uncertainty | WNS -0.001 ns, one endpoint, func and shift | no |
+| Scan shift | 20 MHz, eight chains | setup +7.25 ns at ss; hold as above; shift simulation passes | no (hold) |
+| Clock tree | sign-off clock rules | clock pin slew 475.5 ps at tt (limit 150), port registers 1.006 ns from the mean (limit 0.5) | no |
+| Slew and capacitance | Liberty and 1.0 ns | 592 pins over 1.0 ns (worst SRAM `din0[10]`, 1.447 ns), one SRAM output at 29.02 fF | no |
+| Antennas | none | 25 nets over the ratio | no |
+| Readback latency | at most 9 cycles | 8 cycles | yes |
+| Lane rate | 1,000 per mille | 1,000 | yes |
+| Capture rate | 250 frames per 1,000 cycles | 250 | yes |
+| Planned size | about 36,000 placed cells | 29,411 cells synthesized, 42,951 placed without taps (4,950 antenna diodes) | yes |
+| Outline | 2:1, long edge north, 45% | die 3,459.84 x 1,729.92 um, 45.63% | yes |
+| Reserved met4 bands | a quarter of the tracks | 25.05%, no block met4 shape inside (`flow/dfm_table.py`) | yes |
+| Signal routing met1 to met4, met5 power only | | 0 um on met5 (`flow/dfm_table.py`) | yes |
+| Clock trunks on met3 and met4 | every net above the leaf buffers | 12,230 um of met1 and met2 on 1,182 trunk nets beyond pin access (`flow/dfm_table.py`) | no |
+| Padding | one site beside cells with 5 or more signal pins | 0 misses in 5,376 cells (`flow/dfm_table.py`) | yes |
+| Static IR drop | 3% per rail, 4 mW per SRAM | 0.07% (estimate), power 120.9 mW (estimate) | yes |
+| DRC, LVS, routing | none | 0 DRC (SRAM inside not checked, density not checked), LVS clean, router checker clean | yes |
+| Coverage | 90% lines and branches | 100% lines, 98.2% branches | yes |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | yes |
+
+The DFM table of the routed block, with SRAM-based figures marked as estimates, is written by
+`flow/dfm_table.py` to `build/signoff/dfm_table.rst`; its r06 copy is `runs/r06_dfm_table.rst`.
 
 ## What is closed and what is open
 
@@ -44,23 +56,25 @@ Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review table
   (`doc/design_review.rst`, rows DR1 to DR12).
 - Bit-exact reference model (`model/`) and the arithmetic vectors it writes (`tests/cases/arith/`).
-- Full-size RTL (16 multipliers in one carry-save compressor tree, the full weight matrix,
-  4,096 samples in eight banks, four lanes) and the twelve-run testbench, passing in the
-  sign-off command's bench, coverage and mutant checks.
-- Flow through detailed placement with scan stitched into eight chains (545 flops in the
-  fabric chain, 365 or 364 in each sample chain), with the floorplan check, the early sign-off,
-  crossings and structure passing on the placed database.
-- On the placed database (`-D layout=build/flow/2_place`, commit 9b14c49), the sign-off
-  command's gatesim (the twelve runs on the synthesized and the placed netlist, from random
-  starts and all ones), equiv (placed against synthesized netlist), rtl (placed netlist
-  against the RTL), crossings and structure checks pass. These are not yet the final netlist.
-- Own checks: four-state reset simulation (`tests/fourstate/run.sh`), scan shift simulation
-  (`tests/scan/run.sh`), DFM table (`flow/dfm_table.py`).
+- Full-size RTL and the twelve-run testbench. On the final netlist of r06 the sign-off
+  command's bench, gatesim, coverage, mutants, equiv, rtl, structure and crossings pass.
+- Flow from synthesis to GDS under make: scan stitched into eight chains, clock tree, global
+  and detailed route, antenna repair, fill, extraction per corner, GDS with the kit's cell and
+  SRAM layouts, hand-off views (`make handoff`) and `make signoff`.
+- On r06: placement, macros, grid, routing, DRC, LVS, power, IR, parasitics, corners, sdc,
+  constrained and exceptions pass, as do the scan shift simulation and the four-state check.
+- RTL freeze, with the outline, band grid and macro places of r06 fixed (`doc/plan.rst`).
 
 Open:
 
-- Clock tree, routing, antennas, fill, GDS, extraction and the full sign-off run in both modes.
-  Nothing after placement has been measured, and no figure above is a sign-off figure.
+- The four failing sign-off checks and the clock trunk rule, each in `signoff/pending` with its
+  figure. Their causes are in `runs/r05_detailed_route_at_sram_pins.rst`: the leaf balancing of
+  the clock tree rests on placement estimates, so the routed arrivals spread by 1.9 ns at ss;
+  the nets into the SRAM inputs were not repaired on routed parasitics; and there has been no
+  ECO round on the routed database.
+- In the r06 summary the floorplan check on the final database failed because its scan group
+  could not trace a clock through the delay cells of the tree and stopped. The trace was
+  fixed afterwards, and the same check then passed all 54 items on the same database.
 - Two mutants survive in the drawn set, and no port shows either. A missing reset on lane 0's
   first valid stage is cleared by the first clock edge inside any legal reset, because its
   input comes from registers held by that reset. A constant bit of lane 2's crossbar select
@@ -69,7 +83,7 @@ Open:
   returns 0 for that out-of-range select.
 - The two settle cycles at the end of LOAD cannot be shown to matter in zero-delay simulation,
   because ENABLE and the grant cross with equal synchronizer depth there.
-- RTL freeze has not been declared, so the outline is not yet fixed.
+- The DRC deck treats the SRAM as a black box and did not check density.
 
 ## Running
 
@@ -84,10 +98,20 @@ floorplan and global placement with the flow's CI checks (`make ci-flow`), and
 | `make floorplan` | `build/flow/1_floorplan.odb` |
 | `make place` | `build/flow/2_place.odb`, reports and pictures in `build/flow/reports/` |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
+| `make cts` | `build/flow/3_cts.odb`, with timing in both modes |
+| `make route` | `build/flow/4_1_grt.odb` (stops on overflow or slack below its floors), `build/flow/4_route.odb`, the layer check |
+| `make finish` | `build/flow/6_final.odb`, `.def`, `.gds`, SPEF per corner, timing on the SPEF |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC in `build/handoff/` |
+| `make signoff` | everything to GDS, then `signoff run signoff/nerine_ccs.toml` (both modes, all corners), the scan shift simulation, the four-state check, the DFM table and the floorplan check; summary in `build/signoff/summary.txt` |
 | `make cases` | rewrites `tests/cases/arith/` from the model and runs the model tests |
 
-Stages rerun when the content of their inputs changes. `build/` may be a link to a cache
-folder.
+From a clean checkout `make signoff` took about 65 minutes on 8 threads in r06: 9 to global
+route, 35 of detailed routing, 6 to GDS and 15 for the sign-off command. Stages rerun when the
+content of their inputs changes. `build/` may be a link to a cache folder.
+
+The RTL is frozen: an RTL change now needs a reason from a report, a review or a failing test,
+named in its commit. The outline, band grid and macro places are fixed (`doc/plan.rst`,
+Floorplan), and the sign-off configuration holds the die size as goals.
 
 ## Tools
 
