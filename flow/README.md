@@ -188,6 +188,35 @@ on any miss or on anything it cannot read:
 `tests/cases/floorplan_bad/run.sh` slides bank 0 into the band beside it and turns bank 5 so
 that its read data faces away from the spine, then expects the check to fail on both.
 
+## Clock tree
+
+`cts.tcl` gives every clock gate drive 4, puts a root buffer beside each clock pin, and takes the
+SRAM clock pins off the clock nets before `clock_tree_synthesis`, so that the builder does not
+put them on one macro tree with the clock gates. They come back behind a branch buffer in the
+spine and a buffer 15 um out from each pin. Leaf balancing then delays every leaf driver whose
+flops arrive early, with `clkdlybuf4s25_1` cells for the bulk and a `clkbuf_4` for the rest, up
+to the 95th percentile of the arrivals at ss, in three passes. Every cell on a trunk net is moved
+out of the met4 bands (`cts_bands.tcl`). `scan_en` and `test_mode` are repaired with their case
+analysis removed, every tie load gets its own tie cell, the SDC is read again with
+`clock_tree_built` set so that port budgets count from the mean arrival, and setup and hold are
+repaired, hold a second time with `scan_en` free so that the shift paths are repaired too.
+
+## Route
+
+`route.tcl` sets the layer adjustments of `GRT_ADJUSTMENT`, routes, splits every trunk net that
+would step through a band with a buffer just past it, and routes again. It then repairs slew,
+setup and hold (in both modes) on global route parasitics, repairs antennas with diodes and
+stops before detailed routing on any overflow or on slack below `GRT_SETUP_FLOOR` or
+`GRT_HOLD_FLOOR`, with the congestion report and picture written.
+
+`route_detail.tcl` puts a temporary met4 blockage outside each long side of every SRAM, open
+0.5 um either side of each connected pin, so that the router enters those
+pins with a via3 and not along the macro edge. It routes met1 to met4 for at most
+`DRT_END_ITERATION` iterations, runs one round of antenna repair and routing, removes the
+blockages, places fill and writes `4_route.odb` even with violations left, so that the sign-off
+run shows them. `route_check.py` then measures wire per layer and the clock trunk layers in a
+rule of its own, which never deletes the database.
+
 ## Finish
 
 `finish.tcl` reads `4_route.odb`, joins every cell to the supply nets and writes `6_final.odb`
