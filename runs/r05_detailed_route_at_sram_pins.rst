@@ -56,8 +56,8 @@ Fixes
 r06
 ---
 
-r06 took 9 minutes from synthesis to global route, 35 minutes of detailed routing with its
-antenna round, and 6 minutes to GDS. The count now fell to 35, with 301 markers against the
+r06 took 12 minutes from synthesis to global route, 55 minutes of detailed routing with its
+antenna round, and 8 minutes to GDS. The count now fell to 35, with 301 markers against the
 temporary blockages until iteration 25. In about a third of the pins the router dropped the via
 one met3 track off the pin centre, just outside the blockage opening::
 

@@ -105,8 +105,9 @@ floorplan and global placement with the flow's CI checks (`make ci-flow`), and
 | `make signoff` | everything to GDS, then `signoff run signoff/nerine_ccs.toml` (both modes, all corners), the scan shift simulation, the four-state check, the DFM table and the floorplan check; summary in `build/signoff/summary.txt` |
 | `make cases` | rewrites `tests/cases/arith/` from the model and runs the model tests |
 
-From a clean checkout `make signoff` took about 65 minutes on 8 threads in r06: 9 to global
-route, 35 of detailed routing, 6 to GDS and 15 for the sign-off command. Stages rerun when the
+The steps of `make signoff` took about 95 minutes on 8 threads in r06 (run as `make route`,
+`make finish` and `tests/run_signoff.sh`): 12 from synthesis to global route, 55 of detailed
+routing with its antenna round, 8 to GDS and 17 for the sign-off command and the own checks. Stages rerun when the
 content of their inputs changes. `build/` may be a link to a cache folder.
 
 The RTL is frozen: an RTL change now needs a reason from a report, a review or a failing test,
