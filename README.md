@@ -13,8 +13,9 @@ is hardened flat as one level, `nerine_ccs`, with our own Yosys and OpenROAD sta
 
 **Status: not signed off.** The first full pass (run r06) went from the synthesized netlist to
 GDS, and the whole sign-off run on it ended in SIGNOFF FAIL with 25 checks passed and four
-failed: antenna, slack, clocks and electrical. Each miss stands in `signoff/pending`. The RTL
-is frozen and the outline is fixed (below).
+failed: antenna, slack, clocks and electrical. Each miss now stands in `signoff/pending`, under
+which the same four checks read OPEN on that database. The RTL is frozen and the outline is
+fixed (below).
 
 ## Targets and results
 
@@ -25,7 +26,7 @@ macro of the specification, so power and IR drop are estimates. Runs are in `run
 
 | Target | Specification | Measured (r06, sign-off command unless noted) | Met |
 |---|---|---|---|
-| Sample clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 375 ps | setup WNS +0.035 ns (estimate, SRAM paths) | yes |
+| Sample clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 375 ps | setup WNS +0.035 ns (`req_data[4]` to `req_ready`); SRAM reads +0.452 ns (estimate) | yes |
 | Fabric clock | 40 MHz, 750 ps | setup WNS +1.641 ns | yes |
 | Hold | ff, 50 ps uncertainty | WNS -0.001 ns, one endpoint, func and shift | no |
 | Scan shift | 20 MHz, eight chains | setup +7.25 ns at ss; hold as above; shift simulation passes | no (hold) |
@@ -35,7 +36,7 @@ macro of the specification, so power and IR drop are estimates. Runs are in `run
 | Readback latency | at most 9 cycles | 8 cycles | yes |
 | Lane rate | 1,000 per mille | 1,000 | yes |
 | Capture rate | 250 frames per 1,000 cycles | 250 | yes |
-| Planned size | about 36,000 placed cells | 29,411 cells synthesized, 42,951 placed without taps (4,950 antenna diodes) | yes |
+| Planned size | about 36,000 placed cells | 30,762 cells synthesized; 42,951 placed without taps, 38,001 without the 4,950 antenna diodes | yes |
 | Outline | 2:1, long edge north, 45% | die 3,459.84 x 1,729.92 um, 45.63% | yes |
 | Reserved met4 bands | a quarter of the tracks | 25.05%, no block met4 shape inside (`flow/dfm_table.py`) | yes |
 | Signal routing met1 to met4, met5 power only | | 0 um on met5 (`flow/dfm_table.py`) | yes |
