@@ -23,7 +23,8 @@ specification, and the test or run that covers it. Bench runs are named by their
      - Every macro side with pins faces a channel. Macros are rotated a quarter turn and
        placed between the met4 bands with channels on all sides.
      - ``make check-floorplan`` (macro pin sides), global route without overflow at the macro
-       pins
+       pins (runs r04 and r06), detailed route of r06 clean at the SRAM pins by the sign-off
+       routing check
    * - DR2
      - A quarter of met4 (870 um of 3,480 um) must stay free in bands, but an unrotated 2 x 4
        array leaves only 748 um of width free of SRAM met4, so the chip's bands would be
@@ -32,7 +33,7 @@ specification, and the test or run that covers it. Bench runs are named by their
      - Macros rotated and placed between five evenly spaced 174 um bands at a 696 um pitch,
        bands reserved over the full core height, centre space kept as a logic spine.
      - ``make check-floorplan`` (band share 25%, no block met4 shape in a band), DFM table on
-       the routed block
+       the routed block of r06 (25.05%, no block met4 shape in a band)
    * - DR3
      - Back-to-back CTRL writes (ENABLE 0 then 1) left the synchronized ENABLE low for about
        two cycles while the pipelines need ten or more to drain, so the staged weights never
