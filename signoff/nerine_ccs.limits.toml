@@ -95,3 +95,9 @@ min = 1000
 [[goal]]
 figure = "bench_capture_frames_per_kcycle"
 min = 250
+
+# Outline fixed at RTL freeze: die 3,459.84 x 1,729.92 um, 2:1 with the long edge north, 45% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5985240
+max = 5985250
