@@ -68,7 +68,7 @@
       "+test=sreset",
       "+test=freset",
       "+test=both +seed=1",
-      "+test=both +seed=2",
+      "+test=resets +seed=2 +verilator+rand+reset+2",
       "+test=both +seed=3 +test_mode=1"
     ],
     "timescale": "1ns/1ps"

@@ -406,6 +406,133 @@ No port accepts a transfer while the logic behind it is in reset: ``cap_ready`` 
 ``req_ready`` are low during a sample reset and stay low until RUN, and the AHB slave takes no
 transfer during a fabric reset.
 
+Reset cases in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset case is covered by a testbench run, named below by its plusargs. The bench compares
+the ports with its own model of this specification, including the value of every returned
+sample. Except in ``ahb``, a frame and a request bundle are offered in every cycle, so a reset
+always falls in mid-traffic and a frame and a bundle are offered in the first cycle after every
+release. In ``sreset``, ``freset`` and the sweeps of ``resets`` every lane asks in every
+bundle.
+
+The bench measures every reset pulse it applies. A run fails on a sample reset shorter than
+100 ns or a fabric reset with fewer than two ``clk_fabric`` edges. A pulse that exceeds the
+minimum by less than one cycle of its own clock counts as a reset at the minimum length, and
+``resets`` fails unless every sweep point below was one. ``+reset_early=1`` releases each
+pulse one cycle early (the long power-on reset of the other runs is left as it is), and
+``sreset``, ``freset``, ``both`` and ``resets`` then fail on the length check. The ports alone
+do not show a shortened fabric reset, because every fabric flip-flop resets asynchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 22 50
+
+   * - Case
+     - Reset
+     - Runs
+     - What the run checks
+   * - Alone
+     - ``rst_sample_n``
+     - ``+test=sreset``, ``+test=ahb``
+     - Resets in RUN, 1 to 12 cycles after ENABLE is set, 1 to 4 cycles after it is cleared
+       and in STOPPED, 100 to 600 ns long. ``cap_ready`` and ``req_ready`` are low during the
+       reset, no ``rec_valid`` follows for a request accepted before it, STATE goes to STOPPED,
+       SRESET is 1 while it lasts and SRESET_SEEN after it, ENABLE is cleared and a write of 1
+       during the reset is lost. Staging and RSHIFT are kept, there is no RUN until ENABLE is
+       written again, and the next LOAD takes the staging written meanwhile.
+   * - Alone
+     - ``rst_fabric_n``
+     - ``+test=freset``
+     - Resets in RUN and in a load. CTRL, staging and SRESET_SEEN are cleared,
+       ``ahb_hreadyout`` is high and HRESP OKAY during the reset, and the sample side drains to
+       STOPPED. After a reset in a load there is no RUN.
+   * - Mid-traffic
+     - ``rst_sample_n``
+     - ``+test=sreset``
+     - The first reset falls in RUN. Frames and requests accepted before it are dropped, and
+       after the restart a time index not written since the entry into RUN reads as 0.
+   * - Mid-traffic
+     - ``rst_fabric_n``
+     - ``+test=freset``
+     - Frames and requests accepted up to three cycles after the fall are served with the
+       unchanged weights, then the state goes through DRAIN to STOPPED. A write offered during
+       the reset is not taken.
+   * - First cycle after the release, capture and request
+     - ``rst_sample_n``
+     - ``+test=sreset``, ``+test=resets +seed=2 +verilator+rand+reset+2``
+     - The frame and bundle offered in the first cycle after the sample side leaves reset are
+       not taken, nor any other before RUN. The first frame of the next RUN is taken at its
+       first edge and gets time index 0.
+   * - First cycle after the release, capture and request
+     - ``rst_fabric_n``
+     - ``+test=freset``, ``+test=resets ...``
+     - The sample side is not in RUN after the release, so ready stays low and nothing is
+       taken.
+   * - First cycle after the release, AHB
+     - ``rst_sample_n``
+     - ``+test=resets ...``
+     - At every sample reset of the sweeps, a STATUS read, a staging write and read and a CTRL
+       read are queued at the release and start in the next ``clk_fabric`` cycle. STATE reads
+       00, SRESET_SEEN reads 1 (reset alone), and the write completes with no wait state,
+       because the grant has fallen with the load request.
+   * - First cycle after the release, AHB
+     - ``rst_fabric_n``
+     - ``+test=freset``, ``+test=resets ...``
+     - A write and reads start in the first cycle after the release and are taken. The first
+       STATUS read shows STATE 00 and, for a fabric reset alone, SRESET_SEEN 0.
+   * - Minimum length, alone
+     - ``rst_sample_n``
+     - ``+test=sreset``, ``+test=resets ...``
+     - 100 ns in RUN (``sreset``) and at every cycle of a load and of a drain (``resets``),
+       with the checks of the rows above.
+   * - Minimum length, alone
+     - ``rst_fabric_n``
+     - ``+test=freset``, ``+test=resets ...``
+     - Two cycles, in RUN and at every cycle of a load (``freset``), and at every cycle of a load
+       and of a drain (``resets``).
+   * - Minimum length, together
+     - both
+     - ``+test=resets ...``, ``+test=both +seed=1``, ``+test=both +seed=3 +test_mode=1``
+     - Both fall together, 100 ns and two cycles (two to four in ``both``). The first transfer
+       after the fabric release shows STATE 00, a write right after the sample release has no
+       wait state, SRESET_SEEN reads 1 once the sample reset has been seen (it outlasts the
+       fabric reset by two cycles), CTRL and staging read 0, and there is no RUN until a new
+       ENABLE.
+   * - Random start state
+     - both
+     - ``+test=resets +seed=2 +verilator+rand+reset+2``
+     - Every flip-flop, SRAM word and uninitialized bench variable starts random. The block
+       runs for four ``clk_fabric`` cycles with both resets high, then both fall together at
+       their minimum lengths. Ready and ``rec_valid`` stay low from the second edge of the
+       reset, CTRL, staging and STATUS read their reset values, and the run goes on from there.
+   * - Random traffic and control state
+     - both
+     - ``+test=both +seed=1``, ``+test=both +seed=3 +test_mode=1``, ``+test=resets ...``
+     - Four rounds each, in RUN, 0 to 25 cycles after ENABLE is set, 0 to 8 cycles after it is
+       cleared or in STOPPED, at a random point of the ``clk_fabric`` cycle, then a normal run.
+   * - Each cycle of a transfer between the clocks
+     - each alone and both
+     - ``+test=resets +seed=2 +verilator+rand+reset+2``
+     - One reset per ``clk_sample`` cycle from the write that sets ENABLE to three cycles after
+       the entry into RUN (26 points: the ENABLE synchronizer, the load request and grant
+       synchronizers, the weight load and STATE from 00 to 11), and from the write that clears
+       ENABLE to two cycles after STATUS shows STOPPED (37 points: ENABLE falling, STATE from
+       11 to 00 and the drain). Every point has the checks of the rows above and restarts
+       with new weights. The run fails if the load sweep does not start before the entry into
+       RUN and end after it, or if the drain sweep does not start in RUN and end with nothing
+       in flight.
+   * - Each cycle of a weight load
+     - ``rst_fabric_n``
+     - ``+test=freset``
+     - One reset per ``clk_sample`` cycle from the CTRL write to three cycles after the entry
+       into RUN, with no RUN afterwards.
+
+No reset case is a listed miss. The bench sees the synchronizers only at the ports, so a sweep
+point is a ``clk_sample`` cycle counted from the CTRL write and not a synchronizer stage. The
+point counts are those of the current RTL, where a load takes 22 cycles. A sample reset in
+``test_mode`` is applied only in the ``both`` rounds of seed 3, and not swept.
+
 Test modes
 ----------
 

@@ -56,6 +56,7 @@ module nerine_ccs_tb;
   int seed = 1;
   real sample_period = 12.5;
   real fabric_phase = 3.1;
+  bit reset_early = 1'b0;  // each reset pulse one cycle short, power_on aside
 
   function automatic int wrap_index(int value);
     return ((value % DEPTH) + DEPTH) % DEPTH;
@@ -1112,12 +1113,75 @@ module nerine_ccs_tb;
     wait_outputs_drained(200);
   endtask
 
+  // RESET LENGTHS
+  // Every pulse is held to the minimum of the specification. A pulse shorter than the minimum plus
+  // one cycle of its own clock is counted as a reset at the minimum length.
+  localparam real SAMPLE_RESET_MINIMUM = 100.0;
+  localparam int  FABRIC_RESET_CYCLES = 2;
+
+  realtime sample_pulse_start = 0.0;
+  realtime fabric_pulse_start = 0.0;
+  int      fabric_pulse_edges = 0;
+  bit      fabric_during_sample = 1'b1;
+  bit      sample_during_fabric = 1'b1;
+  bit      sample_pulse_minimum = 1'b0;
+  bit      fabric_pulse_minimum = 1'b0;
+  int      minimum_sample_alone = 0;
+  int      minimum_fabric_alone = 0;
+  int      minimum_both = 0;
+
+  always @(negedge rst_sample_n) begin
+    sample_pulse_start = $realtime;
+    fabric_during_sample = !rst_fabric_n;
+    if (!rst_fabric_n) sample_during_fabric = 1'b1;
+  end
+
+  always @(negedge rst_fabric_n) begin
+    fabric_pulse_start = $realtime;
+    fabric_pulse_edges = 0;
+    sample_during_fabric = !rst_sample_n;
+    if (!rst_sample_n) fabric_during_sample = 1'b1;
+  end
+
+  always @(posedge clk_fabric) if (!rst_fabric_n) fabric_pulse_edges++;
+
+  // An overlapping pair is counted when the second of the two is released.
+  // A release at time 0 ends no pulse.
+  always @(posedge rst_sample_n) if ($realtime > 0.0) begin : sample_pulse_check
+    realtime length;
+    length = $realtime - sample_pulse_start;
+    sample_pulse_minimum = (length < SAMPLE_RESET_MINIMUM + sample_period);
+    if (length < SAMPLE_RESET_MINIMUM - 0.001)
+      report::fail($sformatf("rst_sample_n low for %0.3f ns, below the %0.1f ns minimum", length, SAMPLE_RESET_MINIMUM));
+    else if (!fabric_during_sample && sample_pulse_minimum)
+      minimum_sample_alone++;
+    else if (fabric_during_sample && rst_fabric_n && sample_pulse_minimum && fabric_pulse_minimum)
+      minimum_both++;
+  end
+
+  always @(posedge rst_fabric_n) if ($realtime > 0.0) begin : fabric_pulse_check
+    realtime length;
+    length = $realtime - fabric_pulse_start;
+    fabric_pulse_minimum = (length < FABRIC_PERIOD * (FABRIC_RESET_CYCLES + 1));
+    if (fabric_pulse_edges < FABRIC_RESET_CYCLES || length < FABRIC_PERIOD * FABRIC_RESET_CYCLES - 0.01)
+      report::fail($sformatf("rst_fabric_n low for %0.3f ns and %0d clk_fabric edges, below the minimum of %0d cycles",
+                             length, fabric_pulse_edges, FABRIC_RESET_CYCLES));
+    else if (!sample_during_fabric && fabric_pulse_minimum)
+      minimum_fabric_alone++;
+    else if (sample_during_fabric && rst_sample_n && sample_pulse_minimum && fabric_pulse_minimum)
+      minimum_both++;
+  end
+
   // RESETS
+  function automatic real sample_reset_length(real length_ns);
+    return reset_early ? length_ns - sample_period : length_ns;
+  endfunction
+
   task automatic sample_reset_pulse(real length_ns);
     @(negedge clk_sample);
     #1;
     assert_sample_reset();
-    #(length_ns);
+    #(sample_reset_length(length_ns));
     release_sample_reset();
   endtask
 
@@ -1163,6 +1227,7 @@ module nerine_ccs_tb;
     start = $realtime;
     assert_fabric_reset();
     probe_cycles = probe ? 2 : 0;
+    if (reset_early) cycles--;
     repeat (cycles) @(posedge clk_fabric);
     if ($realtime + 1.0 < start + FABRIC_PERIOD * cycles - 0.01) @(posedge clk_fabric);
     #1;
@@ -1828,8 +1893,12 @@ module nerine_ccs_tb;
 
   // Both resets at once from a random traffic state, then a normal restart.
   task automatic test_both();
-    int place;
     power_on();
+    both_rounds();
+  endtask
+
+  task automatic both_rounds();
+    int place;
     for (int round = 0; round < 4; round++) begin
       start_run(stimulus::random_weights(), $urandom_range(14, 19), "both start");
       cap_mode = CAP_EVERY;
@@ -1874,8 +1943,194 @@ module nerine_ccs_tb;
 
   task automatic sample_reset_pulse_now(real length_ns);
     assert_sample_reset();
-    #(length_ns);
+    #(sample_reset_length(length_ns));
     release_sample_reset();
+  endtask
+
+  // RESET SWEEPS
+  typedef enum int {RESET_SAMPLE, RESET_FABRIC, RESET_BOTH} reset_kind_t;
+  typedef enum int {WINDOW_LOAD, WINDOW_DRAIN} sweep_window_t;
+
+  // The block runs for a few cycles from whatever state its flip-flops and memories start in,
+  // then both resets fall together and are released at their minimum lengths. Both pins are
+  // raised at time 0 because the simulator resets an asynchronous flip-flop only on a falling
+  // edge or at an edge of its own clock, and gated clocks have none.
+  task automatic power_on_minimum();
+    rst_sample_n = 1'b1;
+    rst_fabric_n = 1'b1;
+    fabric_cycles(4);
+    @(negedge clk_sample);
+    #1;
+    fork
+      fabric_reset_pulse(FABRIC_RESET_CYCLES, 1'b0);
+    join_none
+    sample_reset_pulse_now(SAMPLE_RESET_MINIMUM);
+    fabric_cycles(4);
+    clear_sreset_seen();
+    ahb_check(CTRL);
+    for (int i = 0; i < 16; i++) ahb_check(WEIGHT0 + 12'(4*i));
+  endtask
+
+  // Transfers queued at a release start in the next clk_fabric cycle. After a sample reset of
+  // minimum length the fabric side has seen the request fall, so a write must not wait.
+  task automatic access_after_release(reset_kind_t kind, bit sample_released, string context_text);
+    ahb_op status_op;
+    ahb_op write_op;
+    ahb_op last;
+    logic [11:0] address;
+    address = WEIGHT0 + 12'(4*$urandom_range(0, 15));
+    status_op = push_op(OP_READ, STATUS);
+    write_op = push_op(OP_WRITE, address, $urandom);
+    void'(push_op(OP_READ, address));
+    last = push_op(OP_READ, CTRL);
+    wait_op(last);
+    if (status_op.read_data[1:0] != STOPPED)
+      report::fail($sformatf("%s: STATUS.STATE %b in the first transfer after the release", context_text,
+                             status_op.read_data[1:0]));
+    if (kind == RESET_SAMPLE && !status_op.read_data[5])
+      report::fail($sformatf("%s: SRESET_SEEN is 0 in the first transfer after the sample reset", context_text));
+    if (kind == RESET_FABRIC && status_op.read_data[5])
+      report::fail($sformatf("%s: SRESET_SEEN is 1 in the first transfer after the fabric reset", context_text));
+    if (sample_released && write_op.held_cycles != 0)
+      report::fail($sformatf("%s: write in the first cycle after the sample reset held for %0d cycles", context_text,
+                             write_op.held_cycles));
+  endtask
+
+  bit fabric_side_done = 1'b0;
+
+  task automatic sweep_reset(reset_kind_t kind, string context_text);
+    case (kind)
+      RESET_SAMPLE: begin
+        sample_reset_pulse_now(SAMPLE_RESET_MINIMUM);
+        access_after_release(kind, 1'b1, context_text);
+      end
+      RESET_FABRIC: begin
+        fabric_reset_pulse(FABRIC_RESET_CYCLES, 1'b0);
+        access_after_release(kind, 1'b0, context_text);
+      end
+      default: begin
+        fabric_side_done = 1'b0;
+        fork
+          begin
+            fabric_reset_pulse(FABRIC_RESET_CYCLES, 1'b0);
+            access_after_release(kind, 1'b0, context_text);
+            fabric_side_done = 1'b1;
+          end
+        join_none
+        sample_reset_pulse_now(SAMPLE_RESET_MINIMUM);
+        wait (fabric_side_done);
+        access_after_release(kind, 1'b1, context_text);
+      end
+    endcase
+  endtask
+
+  // One reset at a given clk_sample cycle of a load or a drain, then the checks and a restart.
+  task automatic sweep_point(reset_kind_t kind, sweep_window_t window, int delay, output bit run_at_reset,
+                             output bit busy_at_reset);
+    string context_text;
+    logic [31:0] value;
+    int pending;
+    int rshift;
+    context_text = $sformatf("%s reset %0d cycles into the %s", kind.name(), delay, window.name());
+    rshift = $urandom_range(14, 19);
+    if (window == WINDOW_LOAD) begin
+      write_weights(stimulus::random_weights());
+      write_ctrl(1'b1, rshift);
+    end else begin
+      write_ctrl(1'b0, rshift);
+    end
+    #(sample_period * delay + 0.4 * sample_period);
+    pending = 0;
+    for (int i = 0; i < LANES; i++) pending += expected[i].size();
+    run_at_reset = model_run;
+    busy_at_reset = model_run || pending > 0 || last_latch_edge > edge_num;
+    sweep_reset(kind, context_text);
+
+    wait_state(STOPPED, 600, context_text);
+    sample_cycles(40);
+    if (model_run) report::fail($sformatf("%s: RUN without a new ENABLE", context_text));
+    if (kind != RESET_FABRIC) begin
+      // the sample reset outlasts a fabric reset started with it by two fabric cycles
+      while ($realtime - srst_rise_time < 150.0) fabric_cycles(1);
+      read_status(value);
+      if (!value[5]) report::fail($sformatf("%s: SRESET_SEEN is 0 after the sample reset", context_text));
+      clear_sreset_seen();
+    end
+    ahb_check(CTRL);
+    for (int i = 0; i < 16; i++) ahb_check(WEIGHT0 + 12'(4*i));
+
+    start_run(stimulus::random_weights(), rshift, {context_text, ", restart"});
+    sample_cycles(30);
+    if (window == WINDOW_LOAD) stop_run({context_text, ", stop"});
+  endtask
+
+  // Minimum-length resets from random start states, then each reset alone and both together at
+  // every clk_sample cycle of a weight load and of a drain.
+  task automatic test_resets();
+    int load_cycles;
+    int drain_cycles;
+    int last_delay;
+    int points [3];
+    int start;
+    string trace;
+    bit run_at_reset;
+    bit busy_at_reset;
+    power_on_minimum();
+    both_rounds();
+
+    // calibration
+    write_weights(stimulus::random_weights());
+    write_ctrl(1'b1, 16);
+    start = edge_num;
+    wait_run_entry(400, "resets calibration");
+    load_cycles = entry_edge - start;
+    cap_mode = CAP_EVERY;
+    req_mode = REQ_DISTINCT;
+    sample_cycles(100);
+    void'(push_op(OP_WRITE, CTRL, {19'b0, 5'd16, 7'b0, 1'b0}));
+    start = edge_num;
+    trace_states(STOPPED, 400, trace);
+    drain_cycles = edge_num - start;
+    $display("weight load %0d cycles, drain %0d cycles to STATUS showing STOPPED", load_cycles, drain_cycles);
+
+    for (int k = 0; k < 3; k++) begin
+      reset_kind_t kind;
+      kind = reset_kind_t'(k);
+      points[k] = 0;
+      last_delay = load_cycles + 3;
+      for (int delay = 0; delay <= last_delay; delay++) begin
+        sweep_point(kind, WINDOW_LOAD, delay, run_at_reset, busy_at_reset);
+        points[k]++;
+        if (delay == 0 && run_at_reset)
+          report::fail($sformatf("%s reset: the load sweep starts after the entry into RUN", kind.name()));
+        if (delay == last_delay && !run_at_reset)
+          report::fail($sformatf("%s reset: the load sweep ends before the entry into RUN", kind.name()));
+      end
+      start_run(stimulus::random_weights(), 16, "drain sweep start");
+      sample_cycles(60);
+      last_delay = drain_cycles + 2;
+      for (int delay = 0; delay <= last_delay; delay++) begin
+        sweep_point(kind, WINDOW_DRAIN, delay, run_at_reset, busy_at_reset);
+        points[k]++;
+        if (delay == 0 && !run_at_reset)
+          report::fail($sformatf("%s reset: the drain sweep starts after the exit from RUN", kind.name()));
+        if (delay == last_delay && busy_at_reset)
+          report::fail($sformatf("%s reset: the drain sweep ends with frames or samples in flight", kind.name()));
+      end
+      traffic_off();
+      stop_run("sweep stop");
+      cap_mode = CAP_EVERY;
+      req_mode = REQ_DISTINCT;
+    end
+    traffic_off();
+
+    $display("resets at the minimum length: %0d sample alone, %0d fabric alone, %0d together", minimum_sample_alone,
+             minimum_fabric_alone, minimum_both);
+    if (minimum_sample_alone < points[RESET_SAMPLE] || minimum_fabric_alone < points[RESET_FABRIC] ||
+        minimum_both < points[RESET_BOTH] + 1)
+      report::fail($sformatf("sweep points %0d, %0d and %0d, but only %0d, %0d and %0d resets at the minimum length",
+                             points[RESET_SAMPLE], points[RESET_FABRIC], points[RESET_BOTH], minimum_sample_alone,
+                             minimum_fabric_alone, minimum_both));
   endtask
 
   // MAIN
@@ -1889,6 +2144,7 @@ module nerine_ccs_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", sample_period));
     if ($test$plusargs("test_mode=1")) test_mode = 1'b1;
+    if ($test$plusargs("reset_early=1")) reset_early = 1'b1;
     void'($urandom(seed));
     fabric_phase = phases[seed % 6];
     $display("test %s seed %0d clk_sample %0.3f ns clk_fabric %0.1f ns", test_name, seed, sample_period, FABRIC_PERIOD);
@@ -1901,7 +2157,7 @@ module nerine_ccs_tb;
       end
     join_none
 
-    if (!(test_name inside {"workload", "collide", "rmw", "arith", "ahb", "enable", "sreset", "freset", "both"})) begin
+    if (!(test_name inside {"workload", "collide", "rmw", "arith", "ahb", "enable", "sreset", "freset", "both", "resets"})) begin
       report::fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -1952,6 +2208,11 @@ module nerine_ccs_tb;
   initial begin : run_both
     wait (bench_started);
     if (test_name == "both") begin test_both(); finish_bench(); end
+  end
+
+  initial begin : run_resets
+    wait (bench_started);
+    if (test_name == "resets") begin test_resets(); finish_bench(); end
   end
 
   task automatic finish_bench();
