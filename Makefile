@@ -142,12 +142,12 @@ define mode_timing
 endef
 
 CTS_SETTINGS := LIB_SLOW LIB_FAST RC_TCL SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS TIE_CELL \
-  PAD_SIGNAL_PINS HOLD_MARGIN SDC_FILE SHIFT_SDC_FILE CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
-  CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_DELAY_BUFFER \
+  PAD_SIGNAL_PINS HOLD_MARGIN SDC_FILE SHIFT_SDC_FILE CTS_ROOT_BUFFER CTS_TOP_BUFFER CTS_TRUNK_SPAN \
+  CTS_TAP_SPAN CTS_BUFFERS CTS_LEAF_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_BUFFER \
   CTS_DELAY_STEP CTS_TRIM_BUFFER CTS_TRIM_STEP CTS_BALANCE_QUANTILE CTS_MAX_WIRE
 
 $(STAMPS)/cts.sum: FORCE
-	$(call stamp,flow/cts.tcl flow/cts_bands.tcl $(BACK_END_SCRIPTS),$(CTS_SETTINGS))
+	$(call stamp,flow/cts.tcl flow/cts_bands.tcl flow/clock_top.tcl flow/clock_balance.tcl $(BACK_END_SCRIPTS),$(CTS_SETTINGS))
 
 $(FLOW_DIR)/3_cts.odb: $(STAMPS)/cts.sum $(FLOW_DIR)/2_place.odb
 	$(OPENROAD) -log $(LOGS)/3_1_cts.log flow/cts.tcl
@@ -205,16 +205,47 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 # HAND-OFF
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_SETTINGS := DESIGN LIB_SLOW LIB_FAST SDC_FILE SHIFT_SDC_FILE FILL_CELLS TAP_CELL
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _pg.v _ss.lib _ff.lib _ss.spef _ff.spef \
-  _func.sdc _shift.sdc)
+HANDOFF_READ := $(HANDOFF_DIR)/read
+HANDOFF_CORNERS := ss tt ff
 HANDOFF_LIB_ss := $(LIB_SLOW)
+HANDOFF_LIB_tt := $(LIB_TYPICAL)
 HANDOFF_LIB_ff := $(LIB_FAST)
+HANDOFF_SETTINGS := DESIGN TECH_LEF LIB_SLOW LIB_TYPICAL LIB_FAST SRAM_LIB SRAM_MASTER SDC_FILE SHIFT_SDC_FILE \
+  FILL_CELLS TAP_CELL PIN_ORDER
+HANDOFF_SCRIPTS := flow/handoff_abstract.py flow/handoff_lib.tcl flow/handoff_picture.py flow/handoff_read_gds.py \
+  flow/handoff_read_lef.py flow/handoff_read_lib.tcl flow/handoff_read_timing.tcl flow/check_floorplan.py \
+  flow/read_sdc.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(PIN_ORDER)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef _abstract.png .v _pg.v _func.sdc _shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+HANDOFF_CHECKS := $(addprefix $(HANDOFF_READ)/,gds.log lef.log pin_order.log netlist_pg.log timing_shift_ss.log \
+  $(foreach corner,$(HANDOFF_CORNERS),lib_$(corner).log timing_func_$(corner).log))
+export SPEF_TT := $(FLOW_DIR)/6_final_tt.spef
 
-handoff: $(HANDOFF_VIEWS)
+# The LEF, the Liberty views and the abstract's picture are committed; the
+# rebuilt ones must equal them ([[rebuilt]] in the sign-off configuration).
+COMMITTED_VIEWS := handoff/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),handoff/$(DESIGN)_$(corner).lib)
+
+.PHONY: handoff-update
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+	@printf 'handoff: %s\n' $(HANDOFF_CHECKS) | sed 's|$$| passed|'
+	@du -h $(HANDOFF_VIEWS)
+
+handoff-update: handoff
+	@mkdir -p handoff
+	cp $(HANDOFF_DIR)/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib) handoff/
+	cp $(HANDOFF_DIR)/$(DESIGN)_abstract.png doc/$(DESIGN)_abstract.png
 
 $(STAMPS)/handoff.sum: FORCE
-	$(call stamp,flow/handoff_abstract.py flow/handoff_lib.tcl flow/read_sdc.tcl $(SDC_FILE) $(SHIFT_SDC_FILE),$(HANDOFF_SETTINGS))
+	$(call stamp,$(HANDOFF_SCRIPTS),$(HANDOFF_SETTINGS))
+
+$(STAMPS)/rcx_tt.sum: FORCE
+	$(call stamp,flow/finish_rcx.tcl,RCX_NOM)
+
+# The typical corner is extracted for the hand-off only, in a session of its own.
+$(SPEF_TT): $(STAMPS)/rcx_tt.sum $(FLOW_DIR)/6_final.odb
+	CORNER=tt RCX_RULES=$(RCX_NOM) SPEF=$@ $(OPENROAD) -log $(LOGS)/7_0_rcx_tt.log flow/finish_rcx.tcl
+
+$(SPEF_SS) $(SPEF_FF): $(FLOW_DIR)/6_final.odb ;
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(HANDOFF_DIR)
@@ -223,20 +254,24 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_DIR)/6_final.gds
 # Abstract and both netlists come from one session.
 $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v &: \
   $(STAMPS)/handoff.sum $(FLOW_DIR)/6_final.odb
-	@mkdir -p $(HANDOFF_DIR)
-	$(OPENROAD_PY) flow/handoff_abstract.py --db $(FLOW_DIR)/6_final.odb --lef $(HANDOFF_DIR)/$(DESIGN).lef \
-	  --netlist $(HANDOFF_DIR)/$(DESIGN).v --netlist-pg $(HANDOFF_DIR)/$(DESIGN)_pg.v \
-	  --remove-cells "$(FILL_CELLS) $(TAP_CELL)" 2>&1 | tee $(LOGS)/7_1_abstract.log
+	@mkdir -p $(HANDOFF_DIR) $(LOGS)
+	$(OPENROAD_PY) flow/handoff_abstract.py --db $(FLOW_DIR)/6_final.odb --macros $(FLOW_DIR)/macros.json \
+	  --lef $(HANDOFF_DIR)/$(DESIGN).lef --netlist $(HANDOFF_DIR)/$(DESIGN).v \
+	  --netlist-pg $(HANDOFF_DIR)/$(DESIGN)_pg.v --remove-cells "$(FILL_CELLS) $(TAP_CELL)" \
+	  2>&1 | tee $(LOGS)/7_1_abstract.log
+
+$(HANDOFF_DIR)/$(DESIGN)_abstract.png: $(HANDOFF_DIR)/$(DESIGN).lef
+	klayout -b -r flow/handoff_picture.py -rd lef=$< -rd out=$@ 2>&1 | tee $(LOGS)/7_3_picture.log
 
 # Functional mode, one corner a session
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(STAMPS)/handoff.sum $(FLOW_DIR)/6_final.odb
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(STAMPS)/handoff.sum $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final_%.spef
 	@mkdir -p $(HANDOFF_DIR)
 	CORNER=$* LIBERTY=$(HANDOFF_LIB_$*) SPEF=$(FLOW_DIR)/6_final_$*.spef LIBERTY_OUT=$@ \
 	  $(OPENROAD) -log $(LOGS)/7_2_liberty_$*.log flow/handoff_lib.tcl
 
-$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FLOW_DIR)/6_final.odb
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FLOW_DIR)/6_final_%.spef
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/6_final_$*.spef $@
+	cp $< $@
 
 $(HANDOFF_DIR)/$(DESIGN)_func.sdc: $(STAMPS)/handoff.sum
 	@mkdir -p $(HANDOFF_DIR)
@@ -246,12 +281,66 @@ $(HANDOFF_DIR)/$(DESIGN)_shift.sdc: $(STAMPS)/handoff.sum
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(SHIFT_SDC_FILE) $@
 
+# Each read-back must fail on a broken view.
+.PHONY: handoff-bad
+handoff-bad: handoff
+	tests/cases/handoff_bad/run.sh
+
+# READ-BACK
+# Each view is read once by the tool that the chip team would use, and a
+# failing read deletes its log.
+
+STA := sta -no_init -no_splash -threads $(THREADS) -exit
+
+$(HANDOFF_READ)/gds.log: $(HANDOFF_DIR)/$(DESIGN).gds $(STAMPS)/handoff.sum
+	@mkdir -p $(@D)
+	klayout -b -r flow/handoff_read_gds.py -rd gds=$< -rd design=$(DESIGN) -rd outline=$(FLOW_DIR)/outline.json \
+	  -rd sram=$(SRAM_MASTER) 2>&1 | tee $@
+
+$(HANDOFF_READ)/lef.log: $(HANDOFF_DIR)/$(DESIGN).lef $(STAMPS)/handoff.sum
+	@mkdir -p $(@D)
+	$(OPENROAD_PY) flow/handoff_read_lef.py --tech-lef $(TECH_LEF) --lef $< --design $(DESIGN) \
+	  --outline $(FLOW_DIR)/outline.json --macros $(FLOW_DIR)/macros.json --pin-order $(PIN_ORDER) 2>&1 | tee $@
+
+$(HANDOFF_READ)/pin_order.log: $(HANDOFF_DIR)/$(DESIGN).lef $(STAMPS)/handoff.sum $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	$(OPENROAD_PY) flow/check_floorplan.py --db $(FLOW_DIR)/6_final.odb --lef $< --only pins,abstract 2>&1 | tee $@
+
+$(HANDOFF_READ)/lib_%.log: $(HANDOFF_DIR)/$(DESIGN)_%.lib $(STAMPS)/handoff.sum
+	@mkdir -p $(@D)
+	VIEW=$< CORNER_NAME=$(subst sky130_fd_sc_hd__,,$(basename $(notdir $(HANDOFF_LIB_$*)))) \
+	  WRAPPER=$(HANDOFF_READ)/wrapper_$*.v $(STA) flow/handoff_read_lib.tcl 2>&1 | tee $@
+
+$(HANDOFF_READ)/timing_func_%.log: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_func.sdc \
+  $(HANDOFF_DIR)/$(DESIGN)_%.spef $(STAMPS)/handoff.sum
+	@mkdir -p $(@D)
+	LIBERTY=$(HANDOFF_LIB_$*) NETLIST=$< SDC=$(word 2,$^) SPEF=$(word 3,$^) \
+	  $(STA) flow/handoff_read_timing.tcl 2>&1 | tee $@
+
+$(HANDOFF_READ)/timing_shift_ss.log: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
+  $(HANDOFF_DIR)/$(DESIGN)_ss.spef $(STAMPS)/handoff.sum
+	@mkdir -p $(@D)
+	LIBERTY=$(LIB_SLOW) NETLIST=$< SDC=$(word 2,$^) SPEF=$(word 3,$^) $(STA) flow/handoff_read_timing.tcl 2>&1 | tee $@
+
+$(HANDOFF_READ)/netlist_pg.log: $(HANDOFF_DIR)/$(DESIGN)_pg.v $(STAMPS)/handoff.sum
+	@mkdir -p $(@D)
+	LIBERTY=$(LIB_SLOW) NETLIST=$< PHYSICAL_CELLS="$(FILL_CELLS) $(TAP_CELL)" \
+	  $(STA) flow/handoff_read_timing.tcl 2>&1 | tee $@
+
 # SIGN-OFF
 
 # The sign-off command, then the scan, four-state, DFM and floorplan checks
 # on the final database. Summary in build/signoff/summary.txt.
-signoff: finish
+signoff: finish handoff
 	tests/run_signoff.sh
+
+# The DFM table of the plan's rules on the final database, as committed in
+# doc/dfm_table.rst. RUN names the run in its header.
+.PHONY: dfm-table
+dfm-table: $(FLOW_DIR)/6_final.odb
+	@test -n "$(RUN)" || { echo "dfm-table: name the run, for example RUN=r06" >&2; exit 1; }
+	$(OPENROAD_PY) flow/dfm_table.py $(FLOW_DIR)/6_final.odb --run $(RUN) --record --out doc/dfm_table.rst \
+	  --json $(FLOW_DIR)/dfm_table.json 2>&1 | tee $(LOGS)/dfm_table.log
 
 # ---------------------------------------------------------------------------
 # TESTS

@@ -1,51 +1,235 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``nerine_ccs`` next to its channel processor.
-The ports, registers and timing are specified in the interface specification; this page
-covers what the chip must provide and how software brings the block up.
+These notes are for the chip team that places four copies of ``nerine_ccs``, each next to its
+channel processor. The ports, registers and timing are specified in the interface specification.
+This page covers what the chip needs to place, connect, power and clock the block, and how
+software brings it up.
 
-Placement and pins
-------------------
+Every measured figure on this page comes from run r06 and stands in the table under
+`Figures of run r06`_. The other sections refer to that table. Figures will be replaced by
+those of the release run, and r06 is not signed off (Nerine-CCS, Status).
 
-* The block is a 2:1 rectangle with its long edge north. The north edge carries the channel
-  processor's buses in the order of ``doc/pin_order.csv`` on met2. The west edge carries AHB,
-  clocks, resets, test and scan pins on met3.
-* A quarter of met4 is left free for chip routing in five evenly spaced vertical bands over
-  the whole block height: four full bands and a half band at each side edge. No block shape
-  on met4 lies inside a band, so chip wires may run there on met4.
-* Supply pins VPWR and VGND are on met5, which the block uses for power only. The chip grid
-  joins them from met5.
+Views
+-----
 
-Clocks and resets
------------------
+``make handoff`` writes the views from the final database into ``build/handoff/`` and reads
+each one back with the tool the chip team would use. The abstract and the three Liberty views
+are also committed under ``handoff/``, and the sign-off run checks that they equal the rebuilt
+ones.
 
-* ``clk_sample`` (80 MHz) and ``clk_fabric`` (40 MHz) are asynchronous and need no phase
-  relation. In scan shift both run at 20 MHz.
-* ``rst_fabric_n`` is the AHB HRESETn. It must be released synchronously to ``clk_fabric``,
-  as an AHB system does, and held for at least two ``clk_fabric`` cycles.
-* ``rst_sample_n`` may be asserted and released at any time. It must be held low for at least
-  100 ns with both clocks running.
-* ``test_mode`` and ``scan_en`` are 0 in functional operation.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - File
+     - Contents
+     - Read back by
+   * - ``nerine_ccs.gds``
+     - layout with the kit's cell and SRAM layouts
+     - KLayout: one top cell, bounding box equal to the die, no empty cell
+   * - ``nerine_ccs.lef``
+     - abstract: size, pins, obstructions, antenna areas of the ports
+     - OpenROAD ``read_lef``: size, pins on their edges and layers, obstructions, open bands
+   * - ``nerine_ccs_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - functional-mode timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, both clocks
+     - OpenSTA: every port, both clock pins, one path each way in each clock domain
+   * - ``nerine_ccs.v``
+     - netlist without supply pins, fill or taps
+     - OpenSTA: link, SDC and SPEF of each corner, every loaded net annotated
+   * - ``nerine_ccs_pg.v``
+     - netlist with VPWR and VGND on every cell, fill and taps included
+     - OpenSTA: link, with only fill and taps as black boxes
+   * - ``nerine_ccs_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - OpenRCX parasitics with the kit's max, nom and min rules
+     - with the netlist above
+   * - ``nerine_ccs_func.sdc``, ``nerine_ccs_shift.sdc``
+     - the block's constraints for each mode, unchanged
+     - with the netlist above
+
+Each Liberty view is written in a session with only its own corner loaded, from the final
+database with that corner's SPEF and from a copy of the functional SDC without
+``set_driving_cell``. The views carry the block's clock tree delay as clock tree paths, so the
+chip's timer adds it once the chip's clocks are propagated. Both SDC files source
+``/opt/signoff/sdc.tcl`` for ``at_mean_arrival`` and expect ``::clock_tree_built`` to be 1 for
+propagated clocks.
+
+Placement and outline
+---------------------
+
+The block is a 2:1 rectangle with its long edge north and its origin at the lower left corner.
+Each copy is placed in orientation N. The abstract declares no symmetry, because a flipped
+copy would reverse the pin order that the channel processor expects. Every pin lies on the north
+or west edge, and those edges need room for the chip's wiring. The east and south edges carry
+no pin.
+
+.. image:: nerine_ccs_abstract.png
+   :alt: The abstract of nerine_ccs: met4 obstruction in grey with the six bands open, met5
+         supply pins in orange
+
+The picture is drawn by ``flow/handoff_picture.py`` from the abstract. It shows the met4
+obstruction in grey with the bands left open, the met5 supply pins, and the outline.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Shape (um)
+     - Order
+   * - North
+     - ``cap_*``, ``req_*``, ``rec_*``
+     - met2
+     - 0.14 wide, 1.0 deep
+     - ``doc/pin_order.csv``, west to east
+   * - West
+     - AHB, clocks, resets, ``test_mode``, scan
+     - met3
+     - 0.30 wide, 1.0 deep
+     - ``doc/pin_order.csv``, north to south
+   * - Whole block
+     - VPWR, VGND
+     - met5
+     - straps 1.6 wide
+     - alternating
+
+The north pins are grouped over the centre of the edge on a pitch of four met2 tracks, with a
+gap between the capture, request and reconstruction groups. The west pins are grouped near the
+top of the edge. The pin extents are listed with the other figures of the run. The floorplan
+check (``flow/check_floorplan.py``) confirms that the abstract's pins follow the pin order and
+have the placed pins' shapes.
+
+Each input pin carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` and each output pin
+``ANTENNADIFFAREA`` from the cells on its net, so that the chip's antenna check sees the gates
+behind the block's inputs.
+
+Routing over the block
+----------------------
+
+The abstract obstructs li1 to met3 over the whole block, except a spacing around each pin. On
+met4 it obstructs everything outside the reserved bands, which are left open for chip routing
+over the full block height. The block has no shape of its own on met4 inside a band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - x from (um)
+     - x to (um)
+   * - 0 (half, at the west edge)
+     - 0.00
+     - 107.64
+   * - 1
+     - 620.08
+     - 791.20
+   * - 2
+     - 1,302.72
+     - 1,473.84
+   * - 3
+     - 1,986.28
+     - 2,157.40
+   * - 4
+     - 2,668.92
+     - 2,840.04
+   * - 5 (half, at the east edge)
+     - 3,352.48
+     - 3,459.84
+
+met4 runs vertically, so chip wires cross the block north to south in the bands. met5 holds
+only the supply pins, so chip met5 may run between the straps, and a chip via4 in a band must
+keep clear of them. These bands are part of the fixed floorplan (Nerine-CCS design plan,
+Floorplan).
+
+Power
+-----
+
+VPWR and VGND are pins on met5, with horizontal straps over the whole core and short pieces
+over the SRAMs near the south edge. The SRAMs take their supplies from the same straps. The
+chip grid must connect every strap of both nets, because the block's own IR drop was computed
+with ideal supplies on every met5 pin shape. The block's static drop and its share of the 3%
+budget per rail are in the figures below. What remains of the 3% is for the chip grid.
+
+Clocks
+------
+
+``clk_sample`` (80 MHz) and ``clk_fabric`` (40 MHz) are asynchronous and need no phase
+relation. In scan shift both run at 20 MHz. Each clock enters on the west edge and is buffered
+beside its pin. The clock latency below is the mean arrival at the port registers from the
+clock pin. The port budgets count from that mean, so the chip's tree must be balanced to it,
+and the port skew is the largest distance of a port register from it.
 
 Port budgets
 ------------
 
-The block's budgets count from the mean clock arrival at its registers. The chip must deliver
-``cap_*`` within 5.0 ns and ``req_*`` within 5.6 ns of the clock edge, and it gets 5.0 ns from
-the edge for ``cap_ready``, ``req_ready`` and ``rec_*``. AHB ports have 12.5 ns both ways, and
-scan ports 10 ns in shift mode.
+The chip's share of each cycle, counted from the mean clock arrival at the block's port
+registers, in ``func`` mode:
 
-Bring-up sequence
------------------
+.. list-table::
+   :header-rows: 1
 
+   * - Ports
+     - Clock
+     - Chip's share (ns)
+     - Earliest change (ns)
+   * - ``cap_valid``, ``cap_data`` (inputs)
+     - ``clk_sample``
+     - 5.0 to arrive
+     - 0.0
+   * - ``req_valid``, ``req_data`` (inputs)
+     - ``clk_sample``
+     - 5.6 to arrive
+     - 0.0
+   * - ``cap_ready``, ``req_ready``, ``rec_valid``, ``rec_data`` (outputs)
+     - ``clk_sample``
+     - 5.0 after the block
+     - 0.0
+   * - AHB inputs and ``rst_fabric_n``
+     - ``clk_fabric``
+     - 12.5 to arrive
+     - 0.0
+   * - AHB outputs
+     - ``clk_fabric``
+     - 12.5 after the block
+     - 0.0
+   * - ``scan_in``, ``scan_out``
+     - chain's clock
+     - 5.0 (``func``), 10.0 (``shift``)
+     - 0.0
+
+The SDC files hold these budgets, and the Liberty views are written from the functional one.
+
+Resets and bring-up
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Release
+   * - ``rst_sample_n``
+     - 100 ns, with both clocks running
+     - any time, through the block's two-stage synchronizer
+   * - ``rst_fabric_n``
+     - 2 ``clk_fabric`` cycles
+     - synchronous to ``clk_fabric``, timed as recovery and removal with the AHB budget
+
+``test_mode`` and ``scan_en`` are held at 0 in functional operation. After power-up:
+
+#. Start both clocks, then hold both resets low for their minimum lengths. Release
+   ``rst_fabric_n`` first, then ``rst_sample_n``.
+#. Read STATUS. The sample reset sets SRESET_SEEN; clear it by writing 1 to it.
 #. Write the 16 staging weight words (WEIGHT0 to WEIGHT15) and CTRL.RSHIFT.
 #. Set CTRL.ENABLE and poll STATUS until STATE reads RUN (11). The load takes about 22
    ``clk_sample`` cycles.
 #. To change weights, write the new staging words (allowed in RUN), clear ENABLE, wait for
    STATUS to read STOPPED, then set ENABLE again.
-#. After a sample reset, STATUS.SRESET_SEEN is set and ENABLE reads 0. Finish any staging
-   writes, clear SRESET_SEEN by writing 1 to it, and set ENABLE again.
+#. After any later sample reset, SRESET_SEEN is set and ENABLE reads 0. Finish any staging
+   writes, clear SRESET_SEEN and set ENABLE again.
 
 Test
 ----
@@ -55,8 +239,63 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the
 written by the flow to ``build/flow/reports/scan_chains.rpt``. The SRAM chip selects are held
 inactive while ``scan_en`` is high.
 
-Power
------
+Figures of run r06
+------------------
 
-The SRAM macros have no characterized power. Power and IR-drop figures use 4 mW per SRAM
-and are estimates.
+From the sign-off run of r06 (``build/signoff/full/report.json``) unless noted. Clock latency
+and skew are in ``func`` mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Figure
+     - Value
+     - Note
+   * - Die (``SIZE`` of the abstract)
+     - 3,459.84 x 1,729.92 um
+     - fixed at RTL freeze
+   * - North pins, pin centres
+     - x 1,354.93 to 2,025.61 um
+     - 323 pins, 1.84 um pitch within a group (``build/handoff/nerine_ccs.lef``)
+   * - West pins, pin centres
+     - y 1,499.06 to 1,716.66 um
+     - 108 pins (``build/handoff/nerine_ccs.lef``)
+   * - Supply pin shapes on met5
+     - 53 VPWR, 53 VGND
+     - ``build/handoff/nerine_ccs.lef``
+   * - Static IR drop, worst rail
+     - 1.26 mV, 0.070% of 1.8 V (VGND)
+     - 2.3% of the 3% budget; estimate, SRAMs at 4 mW
+   * - Clock latency ``clk_sample``, ss / tt / ff
+     - 6.248 / 3.477 / 2.306 ns
+     - mean at 336 port registers
+   * - Clock latency ``clk_fabric``, ss / tt / ff
+     - 4.196 / 2.336 / 1.534 ns
+     - mean at 545 port registers
+   * - Port skew ``clk_sample``, ss / tt / ff
+     - 1.006 / 0.546 / 0.334 ns
+     - limit 0.5 ns, missed at ss and tt
+   * - Port skew ``clk_fabric``, ss / tt / ff
+     - 0.904 / 0.499 / 0.316 ns
+     - limit 0.75 ns, missed at ss
+   * - Power on the sustained workload
+     - 120.9 mW
+     - tt, ``func``, 226 us of the bench's workload run; estimate, SRAMs from their Liberty and 4 mW
+   * - of which SRAMs / clock network / leakage
+     - 67.7 / 12.9 / 0.14 mW
+     - estimate for the SRAMs
+
+What the views do not model
+---------------------------
+
+* The SRAM has a typical view only (TT, 1.8 V, 25 C), so its arcs in all three Liberty views
+  and in timing with the netlist are estimates. The SDC adds 10% derate on the SRAM's own
+  delays to cover this.
+* The SRAM's power is the 4 mW per macro of the specification, so the power and IR drop
+  figures are estimates.
+* The Liberty views model ``func`` mode only, with ``scan_en`` and ``test_mode`` held at 0.
+  Shift timing needs the netlist, the SPEF and ``nerine_ccs_shift.sdc``.
+* The Liberty views hold no power figures.
+* The abstract's antenna areas come from the cell LEFs. The SRAM's LEF has no antenna values,
+  so an SRAM pin on a port's net would add nothing to them.

@@ -6,9 +6,10 @@ import re
 import sys
 import traceback
 
+import odb
 from openroad import Design, Tech
 
-GROUPS = ["outline", "utilization", "bands", "keepouts", "pins", "macros", "layers", "scan", "supply"]
+GROUPS = ["outline", "utilization", "bands", "keepouts", "pins", "macros", "layers", "scan", "supply", "abstract"]
 SIDES = {"N": (0, 1), "E": (1, 0), "S": (0, -1), "W": (-1, 0)}
 
 
@@ -28,8 +29,10 @@ def read_settings(path):
 
 
 class Check:
-    def __init__(self, design, settings, pin_order, floorplanning=False):
+    def __init__(self, design, settings, pin_order, floorplanning=False, lef=None, tech_lef=None):
         self.floorplanning = floorplanning
+        self.lef = lef
+        self.tech_lef = tech_lef
         self.design = design
         self.block = design.getBlock()
         self.tech = self.block.getDataBase().getTech()
@@ -237,6 +240,64 @@ class Check:
             self.record("pins", actual == expected,
                         f"{edge} edge order matches the pin order ({len(actual)} pins"
                         + (", west to east)" if edge == "north" else ", north to south)"))
+
+    # ABSTRACT
+    def abstract(self):
+        """The hand-off LEF's pins against the pin order and the placed pins."""
+        if not self.lef:
+            self.record("abstract", False, "no abstract given (--lef)")
+            return
+        for path in (self.lef, self.tech_lef):
+            if not path or not os.path.isfile(path):
+                self.record("abstract", False, f"cannot read {path}")
+                return
+        db = odb.dbDatabase.create()
+        odb.read_lef(db, self.tech_lef)
+        library = odb.read_lef(db, self.lef)
+        master = library.findMaster(self.block.getName()) if library is not None else None
+        if master is None:
+            self.record("abstract", False, f"{self.lef} holds no macro {self.block.getName()}")
+            return
+        scale = self.dbu / db.getTech().getDbUnitsPerMicron()
+        shapes = {}
+        for mterm in master.getMTerms():
+            if mterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            shapes[mterm.getName()] = [(box.getTechLayer().getName(),
+                                        tuple(round(v * scale) for v in (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+                                       for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+        listed = [row["pin"] for row in self.pin_order]
+        self.record("abstract", sorted(shapes) == sorted(listed),
+                    f"{len(shapes)} signal pins in {self.lef}, {len(listed)} in the pin order")
+
+        placed = {}
+        for bterm in self.block.getBTerms():
+            placed[bterm.getName()] = [(box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                                       for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        moved = [name for name in listed if name in shapes and sorted(shapes[name]) != sorted(placed.get(name, []))]
+        self.record("abstract", not moved, "every abstract pin has the layer and shape of the placed pin"
+                    + (f": {len(moved)} differ, first {moved[:4]}" if moved else ""))
+
+        height = master.getHeight() * scale
+        edges = {"north": [], "west": []}
+        for row in self.pin_order:
+            found = shapes.get(row["pin"])
+            if not found or len(found) != 1:
+                continue
+            layer, (x0, y0, x1, y1) = found[0]
+            if row["edge"] == "north" and y1 == height:
+                edges["north"].append(((x0 + x1) / 2, row["pin"]))
+            elif row["edge"] == "west" and x0 == 0:
+                edges["west"].append((-(y0 + y1) / 2, row["pin"]))
+        for edge, found in edges.items():
+            expected = [row["pin"] for row in self.pin_order if row["edge"] == edge]
+            actual = [name for _, name in sorted(found)]
+            first = next((index for index, (a, b) in enumerate(zip(actual, expected)) if a != b), None)
+            self.record("abstract", actual == expected,
+                        f"abstract {edge} edge order matches the pin order ({len(actual)} of {len(expected)} pins"
+                        + (", west to east)" if edge == "north" else ", north to south)")
+                        + (f": first difference at position {first}, {actual[first]} where {expected[first]} "
+                           f"is listed" if first is not None else ""))
 
     # MACROS
     def macros_check(self):
@@ -478,7 +539,7 @@ class Check:
     def run(self, groups):
         table = {"outline": self.outline, "utilization": self.utilization, "bands": self.bands_check,
                  "keepouts": self.keepouts, "pins": self.pins, "macros": self.macros_check,
-                 "layers": self.layers, "scan": self.scan, "supply": self.supply}
+                 "layers": self.layers, "scan": self.scan, "supply": self.supply, "abstract": self.abstract}
         for group in groups:
             try:
                 table[group]()
@@ -492,12 +553,16 @@ def main():
     parser.add_argument("--db", default="build/flow/2_place.odb")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--pin-order", default=os.environ.get("PIN_ORDER", "doc/pin_order.csv"))
-    parser.add_argument("--only", default=",".join(GROUPS))
+    parser.add_argument("--only", default=None,
+                        help="groups to run; abstract runs by default only with --lef")
+    parser.add_argument("--lef", default=None, help="hand-off abstract whose pins are checked")
+    parser.add_argument("--tech-lef", default=os.environ.get("TECH_LEF") or os.path.join(
+        os.environ.get("FLOW_HOME", ""), "platforms/sky130hd/lef/sky130_fd_sc_hd.tlef"))
     parser.add_argument("--floorplanning", action="store_true",
                         help="cells are not legalized yet: check the grid as at floorplan")
     args = parser.parse_args()
 
-    groups = args.only.split(",")
+    groups = args.only.split(",") if args.only else [g for g in GROUPS if g != "abstract" or args.lef]
     unknown = set(groups) - set(GROUPS)
     if unknown:
         sys.exit(f"check_floorplan: unknown groups {sorted(unknown)}")
@@ -512,7 +577,7 @@ def main():
     design = Design(tech)
     design.readDb(args.db)
 
-    check = Check(design, settings, pin_order, args.floorplanning)
+    check = Check(design, settings, pin_order, args.floorplanning, args.lef, args.tech_lef)
     check.run(groups)
     failed = [r for r in check.results if r[1] == "FAIL"]
     print(f"check_floorplan: {args.db}")

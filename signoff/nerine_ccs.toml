@@ -133,6 +133,17 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "HTRANS bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY, and a register slave treats SEQ as NONSEQ"
 
+# HAND-OFF VIEWS
+# Committed copies of the abstract and the Liberty views; make handoff rebuilds them from the
+# final database.
+[[rebuilt]]
+committed = "handoff/nerine_ccs.lef"
+built = "build/handoff/nerine_ccs.lef"
+
+[[rebuilt]]
+committed = "handoff/nerine_ccs_*.lib"
+built = "build/handoff/nerine_ccs_*.lib"
+
 # OUTLINE
 # Fixed at RTL freeze: a die of 3,459.84 x 1,729.92 um.
 [[goal]]

@@ -46,7 +46,8 @@ part scan tests/scan/run.sh $flow/6_final.odb $flow/scan_chains.json
 part fourstate tests/fourstate/run.sh
 part dfm openroad -python -no_init -no_splash flow/dfm_table.py $flow/6_final.odb \
     --out $out/dfm_table.rst --json $out/dfm_table.json
-part floorplan openroad -python -no_init -no_splash flow/check_floorplan.py --db $flow/6_final.odb
+part floorplan openroad -python -no_init -no_splash flow/check_floorplan.py --db $flow/6_final.odb \
+    --lef ${HANDOFF_DIR:-build/handoff}/nerine_ccs.lef
 
 # SUMMARY
 commit=$(git rev-parse --short HEAD 2> /dev/null || echo unknown)

@@ -49,6 +49,9 @@ macro of the specification, so power and IR drop are estimates. Runs are in `run
 
 The DFM table of the routed block, with SRAM-based figures marked as estimates, is written by
 `flow/dfm_table.py` to `build/signoff/dfm_table.rst`; its r06 copy is `runs/r06_dfm_table.rst`.
+The DFM table document holds the same table with the flow script that applies each rule
+(`make dfm-table RUN=r06`), and the Integration notes hold what the chip team needs to place
+four copies.
 
 ## What is closed and what is open
 
@@ -102,8 +105,8 @@ floorplan and global placement with the flow's CI checks (`make ci-flow`), and
 | `make cts` | `build/flow/3_cts.odb`, with timing in both modes |
 | `make route` | `build/flow/4_1_grt.odb` (stops on overflow or slack below its floors), `build/flow/4_route.odb`, the layer check |
 | `make finish` | `build/flow/6_final.odb`, `.def`, `.gds`, SPEF per corner, timing on the SPEF |
-| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC in `build/handoff/` |
-| `make signoff` | everything to GDS, then `signoff run signoff/nerine_ccs.toml` (both modes, all corners), the scan shift simulation, the four-state check, the DFM table and the floorplan check; summary in `build/signoff/summary.txt` |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists and SDC in `build/handoff/`, each read back by KLayout, OpenROAD or OpenSTA; `make handoff-update` copies the LEF and Liberty views to `handoff/` |
+| `make signoff` | everything to GDS and the hand-off views, then `signoff run signoff/nerine_ccs.toml` (both modes, all corners), the scan shift simulation, the four-state check, the DFM table and the floorplan check; summary in `build/signoff/summary.txt` |
 | `make cases` | rewrites `tests/cases/arith/` from the model and runs the model tests |
 
 The steps of `make signoff` took about 95 minutes on 8 threads in r06 (run as `make route`,

@@ -16,8 +16,8 @@ lives in `flow/config.mk`, grouped by stage. Outputs go to `build/synth/` and `b
 | `make ci-flow` | checks on `2_1_gpl.odb` | synthesis, floorplan and global placement, then the CI checks |
 | `make check-floorplan` | report on stdout | `flow/check_floorplan.py` on `2_place.odb` |
 | `make finish` | `build/flow/6_final.odb`, `.def`, `.gds`, SPEF per corner | write-out, extraction, GDS stream, timing on the SPEF |
-| `make handoff` | `build/handoff/` | abstract, netlists, Liberty per corner, SPEF, SDC, GDS |
-| `make signoff` | `build/signoff/summary.txt` | everything through `make finish`, then the sign-off command and our own checks |
+| `make handoff` | `build/handoff/` | abstract, netlists, Liberty and SPEF per corner, SDC, GDS, each read back |
+| `make signoff` | `build/signoff/summary.txt` | everything through `make finish` and `make handoff`, then the sign-off command and our own checks |
 
 `LANES` is set on the command line (`make place LANES=5`). Every OpenROAD run uses 8 threads.
 A stage reruns only when the content of its inputs changes: `build/flow/stamps/STAGE.sum` holds
@@ -186,7 +186,10 @@ on any miss or on anything it cannot read:
 * supply: every supply pin on VPWR or VGND, and `check_power_grid` on both nets.
 
 `tests/cases/floorplan_bad/run.sh` slides bank 0 into the band beside it and turns bank 5 so
-that its read data faces away from the spine, then expects the check to fail on both.
+that its read data faces away from the spine, and swaps the shapes of `cap_data[0]` and
+`cap_data[1]` in a copy of the hand-off abstract. It then expects the check to fail on all
+three. The abstract group (`--lef`) compares the abstract's pins with the pin order and with the
+placed pins.
 
 ## Clock tree
 
@@ -249,34 +252,55 @@ reports.
 
 ## Hand-off
 
-`make handoff` writes the views for the chip team into `build/handoff/` from `6_final`:
+`make handoff` writes the views for the chip team into `build/handoff/` from `6_final` and reads
+each one back with the tool that the chip team would use. A view whose read-back fails stops the
+target, and the read-back logs are kept in `build/handoff/read/`.
 
-| File | Contents |
-|---|---|
-| `nerine_ccs.gds` | the layout, a copy of `6_final.gds` |
-| `nerine_ccs.lef` | abstract from `write_abstract_lef`: pins, size, obstructions |
-| `nerine_ccs.v` | netlist without supply connections, fill and taps, for timing and simulation |
-| `nerine_ccs_pg.v` | netlist with VPWR and VGND on every cell, fill and taps included, for LVS |
-| `nerine_ccs_ss.lib`, `nerine_ccs_ff.lib` | functional-mode timing models from `write_timing_model` |
-| `nerine_ccs_ss.spef`, `nerine_ccs_ff.spef` | the extracted parasitics |
-| `nerine_ccs_func.sdc`, `nerine_ccs_shift.sdc` | the block's constraint files, unchanged |
+| File | Contents | Read back |
+|---|---|---|
+| `nerine_ccs.gds` | the layout, a copy of `6_final.gds` | KLayout (`handoff_read_gds.py`): one top cell, bounding box equal to the die, no empty cell, the SRAM with its own cells |
+| `nerine_ccs.lef` | abstract from `handoff_abstract.py` | OpenROAD `read_lef` (`handoff_read_lef.py`), and the pin order in `check_floorplan.py --only pins,abstract` |
+| `nerine_ccs_abstract.png` | picture of the abstract (`handoff_picture.py`, KLayout) | |
+| `nerine_ccs.v` | netlist without supply connections, fill and taps | OpenSTA (`handoff_read_timing.tcl`) with each corner's SPEF and the functional SDC, and at ss with the shift SDC |
+| `nerine_ccs_pg.v` | netlist with VPWR and VGND on every cell, fill and taps included | OpenSTA link, only fill and taps as black boxes |
+| `nerine_ccs_{ss,tt,ff}.lib` | functional-mode timing models from `write_timing_model` | OpenSTA (`handoff_read_lib.tcl`): every port, both clock pins, a path each way in each domain |
+| `nerine_ccs_{ss,tt,ff}.spef` | parasitics from OpenRCX with the kit's max, nom and min rules | with the netlist |
+| `nerine_ccs_func.sdc`, `nerine_ccs_shift.sdc` | the block's constraint files, unchanged | with the netlist |
 
-The met4 band obstructions are taken out of the session's copy before the abstract is written,
-so the bands are open to chip routing as the integration notes promise. The step fails if any
-met4 shape of the abstract lies in a band, if the pins differ from the block's ports, or if the
-size differs from the die. The abstract carries no antenna values, so the chip's antenna check
-does not see the gate area behind the block's inputs.
+The abstract is written by our own script rather than `write_abstract_lef`, whose output held
+every well and row shape of the block. Its obstructions cover li1 to met3 over the whole block,
+less one spacing around each pin on the pin's layer, and met4 everywhere outside the band
+obstructions of `macros.json`, so that the chip can route in the bands. The supply pins are the
+met5 straps. Ports carry `ANTENNAGATEAREA` and `ANTENNADIFFAREA` summed from the cells on their
+nets. Before writing, the script checks that every block shape inside a pin opening belongs to
+that pin's net and that no block met4 shape lies in a band, and stops otherwise.
 
-Each Liberty view is written in an OpenROAD session with only its own corner loaded, because
-with both loaded the fast view gets the slow clock-to-output. The SDC is read from a copy
-without `set_driving_cell`, which `write_timing_model` would otherwise add to every arc. Only
-functional mode is modelled (`scan_en` and `test_mode` held at 0), and there is no typical
-view. The SRAM has a typical view only, so SRAM paths in both views are estimates. Both SDC
-files source `/opt/signoff/sdc.tcl` for `at_mean_arrival`, which the chip team needs as well.
+The typical corner is extracted for the hand-off only (`6_final_tt.spef`, with `RCX_NOM`), in a
+session of its own like the other corners. Each Liberty view is written in an OpenROAD session
+with only its own corner loaded, because with several loaded the fast view gets the slow
+clock-to-output. The SDC is read from a copy without `set_driving_cell`, which
+`write_timing_model` would otherwise add to every arc. Only functional mode is modelled
+(`scan_en` and `test_mode` held at 0). The SRAM has a typical view only, so SRAM paths in all
+three views are estimates. Both SDC files source `/opt/signoff/sdc.tcl` for `at_mean_arrival`,
+which the chip team needs as well.
+
+The abstract and the three Liberty views are committed in `handoff/`, and the abstract's
+picture in `doc/`. `make handoff-update` copies them there after `make handoff`. The LEF and
+Liberty files name their generator in their first line, and `[[rebuilt]]` in `signoff/nerine_ccs.toml` has the sign-off
+run compare the committed views with the rebuilt ones. `make signoff` builds the hand-off views
+first for that reason.
+
+`make handoff-bad` (`tests/cases/handoff_bad/run.sh`) gives each read-back a broken view: a
+met4 obstruction in a band, a band moved over an SRAM column, a Liberty view whose `clk_fabric`
+is no clock pin, a SPEF cut after a tenth of its nets, and the SRAM's GDS in place of the block.
+It passes only if every read-back fails with its own message.
+
+`make dfm-table RUN=r06` writes the DFM table of the final database into `doc/dfm_table.rst`,
+with the run named in its header. It fails only if a row could not be measured.
 
 ## Sign-off
 
-`make signoff` builds through `make finish` and then runs `tests/run_signoff.sh`. Every part
+`make signoff` builds through `make finish` and `make handoff` and then runs `tests/run_signoff.sh`. Every part
 runs even after an earlier one fails, and the script exits non-zero if any failed:
 
 | Part | Runs | Output in `build/signoff/` |
@@ -285,7 +309,7 @@ runs even after an earlier one fails, and the script exits non-zero if any faile
 | scan | `tests/scan/run.sh` on `6_final.odb` with `scan_chains.json` | `scan.log` |
 | fourstate | `tests/fourstate/run.sh` on the RTL | `fourstate.log` |
 | dfm | `flow/dfm_table.py` on `6_final.odb`, routed rules included | `dfm_table.rst`, `dfm_table.json` |
-| floorplan | `flow/check_floorplan.py` on `6_final.odb` | `floorplan.log` |
+| floorplan | `flow/check_floorplan.py` on `6_final.odb`, with the abstract's pins | `floorplan.log` |
 
 Only SIGNOFF PASS counts as a pass for the first part. SIGNOFF OPEN exits 0 but is recorded as
 a failure, since pending items are not signed off. `summary.txt` lists each part with its result,
