@@ -6,6 +6,7 @@ export TECH_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export SC_LEF        := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export LIB_SLOW      := $(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export LIB_FAST      := $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export LIB_TYPICAL   := $(SC_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 export SRAM_MASTER   := sky130_sram_2kbyte_1rw1r_32x512_8
 export SRAM_LEF      := $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
 export SRAM_LIB      := $(SRAM_DIR)/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
@@ -55,21 +56,25 @@ export HOLD_MARGIN   := 0.05
 # CLOCK TREE AND ROUTING
 export SHIFT_SDC_FILE := constraints/shift.sdc
 export CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
-export CTS_BUFFERS   := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# designed top: trunk repeaters from the port buffer, then an H-tree split
+# along the longer side until a tap covers at most CTS_TAP_SPAN square (um)
+export CTS_TOP_BUFFER := sky130_fd_sc_hd__clkbuf_16
+export CTS_TRUNK_SPAN := 900
+export CTS_TAP_SPAN  := 360
+# leaves: drive 8 and up, worst clock pin slew at ss (the tt limit is 0.15 ns)
+export CTS_BUFFERS   := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_LEAF_SLEW := 0.25
 export CTS_CLUSTER_SIZE := 30
 export CTS_CLUSTER_DIAMETER := 60
-# clock gates and the SRAM branch buffers
-export CTS_GATE_CLUSTER_SIZE := 10
-export CTS_GATE_CLUSTER_DIAMETER := 150
 # leaf balancing, ns at ss with their wire: a delay cell for the bulk, whose
 # ss to ff ratio (2.9) is the tree's (2.8), and a clock buffer for the rest
 export CTS_DELAY_BUFFER := sky130_fd_sc_hd__clkdlybuf4s25_1
 export CTS_DELAY_STEP := 0.6
-export CTS_TRIM_BUFFER := sky130_fd_sc_hd__clkbuf_4
+export CTS_TRIM_BUFFER := sky130_fd_sc_hd__clkbuf_8
 export CTS_TRIM_STEP := 0.25
 export CTS_BALANCE_QUANTILE := 0.95
 # clock wires are split above this length (um) once the SRAM branch is in
-export CTS_MAX_WIRE  := 800
+export CTS_MAX_WIRE  := 1000
 # global route: capacity taken off each layer, and the gate before detailed
 # routing (ns at ss for setup, at ff for hold)
 export GRT_ADJUSTMENT := met1 0.25 met2 0.2 met3 0.0 met4 0.0
@@ -91,6 +96,8 @@ export FILL_CELLS    := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_f
 # OpenRCX rules for the slow corner (max RC) and the fast corner (min RC)
 export RCX_MAX       := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export RCX_MIN       := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+# nominal rules for the typical view of the hand-off
+export RCX_NOM       := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 # The kit's cell GDS. The platform's copy holds every shape of inv_2, nor2_2, nand2_2 and conb_1 twice.
 export SC_GDS        := $(SC_DIR)/gds/sky130_fd_sc_hd.gds
 export SRAM_GDS      := $(SRAM_DIR)/gds/$(SRAM_MASTER).gds

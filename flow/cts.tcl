@@ -64,7 +64,7 @@ foreach clock [all_clocks] {
       set root [[[$iterm getInst] getFirstOutput] getNet]
       foreach load [$root getITerms] {
         if {[[[$load getInst] getMaster] isBlock] && [$load isInputSignal]} {
-          lappend sram_pins [list $load $root]
+          lappend sram_pins [list $load [get_name $clock]]
         }
       }
     }
@@ -75,35 +75,57 @@ foreach entry $sram_pins {
 }
 puts "[llength $sram_pins] SRAM clock pins taken off the clock nets"
 
-# CLOCK TREE
+# CLOCK TOP
+source $flow/cts_bands.tcl
+source $flow/clock_top.tcl
 repair_clock_inverters
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+set ::clock_top_cells 0
+foreach clock [all_clocks] {
+  set port [lindex [get_property $clock sources] 0]
+  set port_net [[$block findBTerm [get_name $port]] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} { set root_net [[[$iterm getInst] getFirstOutput] getNet] }
+  }
+  build_clock_top [get_name $clock] $root_net
+}
+detailed_placement
+clock_cells_out_of_bands
+detailed_placement
+
+# CLOCK TREE
+# The builder grows a tree under each tap and each clock gate output only;
+# the top levels above the taps are left as built.
+set tree_nets {}
+foreach clock [all_clocks] {
+  lappend tree_nets {*}[lmap net $::clock_taps([get_name $clock]) { $net getName }]
+}
+foreach gate [get_cells -hierarchical -filter "is_clock_gate == 1"] {
+  lappend tree_nets [[[[sta::sta_to_db_inst $gate] getFirstOutput] getNet] getName]
+}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
-  -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
   -apply_ndr none -repair_clock_nets
-source $flow/cts_bands.tcl
 clock_cells_out_of_bands
 detailed_placement
 
 # SRAM CLOCK BRANCH
-# The pins go back on the root net behind a branch buffer in the centre
-# space, and each pin gets a buffer of its own beside it. The long wires in
-# between are split, and leaf balancing then delays each pin buffer to the
-# flops' arrival; the branch starts at the root, so it is early to begin with.
-set roots [lsort -unique [lmap entry $sram_pins {lindex $entry 1}]]
-foreach root $roots {
+# The pins go back on the net that feeds the H-tree root, behind a branch
+# buffer in the centre space, and each pin gets a buffer of its own beside
+# it. The long wires in between are split, and leaf balancing then delays
+# each pin buffer to the flops' arrival.
+foreach clock [lsort -unique [lmap entry $sram_pins {lindex $entry 1}]] {
+  set root $::clock_top_input($clock)
   set pins {}
   foreach entry $sram_pins {
-    lassign $entry iterm net
-    if {$net ne $root} continue
+    lassign $entry iterm name
+    if {$name ne $clock} continue
     $iterm connect $root
     lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
   set x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
   set y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
-  set name clkbuf_sram_[$root getName]
+  set name clkbuf_sram_$clock
   insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $pins -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net
   # The pin buffer stands 15 um out from the macro edge: the gcells along
@@ -136,73 +158,16 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
 detailed_placement
 
+# LEAF SLEW
+source $flow/clock_balance.tcl
+set ::leaf_buffers 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  if {![repair_leaf_slew]} break
+  detailed_placement
+}
+
 # LEAF BALANCING
-# The builder balances gated branches only coarsely (1.3 ns of spread at ss
-# across the sample clock). Every leaf driver whose sinks arrive early gets
-# delay buffers ahead of its input, up to a high percentile of the arrivals.
-proc leaf_groups {clock} {
-  set groups {}
-  foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
-    if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] < 0} continue
-    if {[get_property [get_cells -of_objects $pin] is_clock_gate]} continue
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    dict lappend groups [get_full_name $driver] [list $pin [get_property $pin arrival_max_rise]]
-  }
-  return $groups
-}
-
-# A driver whose net feeds only sinks is delayed at its input, so that the
-# tree's own buffer still drives the sinks. Where the net also feeds further
-# buffers, the delay goes between the net and the sinks alone.
-proc balance_leaves {clock} {
-  set groups [leaf_groups $clock]
-  # The target is set once, on the first pass, so that later passes only
-  # fill what the first one left.
-  if {![info exists ::balance_target($clock)]} {
-    set arrivals [lsort -real [lmap entry [concat {*}[dict values $groups]] {lindex $entry 1}]]
-    set index [expr {int($::env(CTS_BALANCE_QUANTILE) * ([llength $arrivals] - 1))}]
-    set ::balance_target($clock) [lindex $arrivals $index]
-  }
-  set target $::balance_target($clock)
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set added 0
-  dict for {driver entries} $groups {
-    set sinks [lmap entry $entries {lindex $entry 0}]
-    set sum 0.0
-    foreach entry $entries { set sum [expr {$sum + [lindex $entry 1]}] }
-    set missing [expr {$target - $sum / [llength $entries]}]
-    set cell [get_cells -of_objects [get_pins $driver]]
-    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
-    set mixed [expr {[llength $loads] != [llength $sinks]}]
-    # Delay cells take the bulk and a clock buffer the rest; where the delay
-    # drives the sinks themselves the clock buffer is always last, for slew.
-    set coarse [expr {int(floor(($missing + $::env(CTS_TRIM_STEP) / 2) / $::env(CTS_DELAY_STEP)))}]
-    set rest [expr {$missing - $coarse * $::env(CTS_DELAY_STEP)}]
-    set trim [expr {$rest > $::env(CTS_TRIM_STEP) / 2 || ($mixed && $coarse > 0)}]
-    if {$coarse < 0 || $coarse + $trim == 0} continue
-    if {$mixed} {
-      set input $sinks
-    } else {
-      set input [get_pins -of_objects $cell -filter "direction == input"]
-      if {[llength $input] > 1} {
-        set input [get_pins -of_objects $cell -filter "direction == input && is_clock == 1"]
-      }
-    }
-    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
-    set masters [lrepeat $coarse $::env(CTS_DELAY_BUFFER)]
-    if {$trim} { lappend masters $::env(CTS_TRIM_BUFFER) }
-    foreach master $masters {
-      # Without explicit names insert_buffer crashes here.
-      set name clkdelay_${clock}_[incr ::delay_buffers]
-      insert_buffer -buffer_cell $master -load_pins $input \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name $name -net_name ${name}_net
-      incr added
-    }
-  }
-  puts [format "%s: target %.3f ns at ss, %d delay cells added" $clock $target $added]
-}
-
 # A delay between a net and its flops leaves the net feeding buffers only,
 # a trunk net, so its cells are moved out of the bands after the first two
 # passes and a third pass takes up what the moves changed.
@@ -218,6 +183,13 @@ foreach pass {1 2 3} {
   }
 }
 keep_clock_cells_out_of_bands
+
+# The trim buffers that now drive sinks are checked once more.
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  if {![repair_leaf_slew]} break
+  detailed_placement
+}
 
 # ELECTRICAL REPAIR
 # Both modes hold scan_en and test_mode by case analysis, so placement left

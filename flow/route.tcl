@@ -60,6 +60,30 @@ set first_overflow [route_overflow $first_route]
 grt::set_verbose 1
 puts "global route overflow: $first_overflow"
 
+# CLOCK BALANCE ON GLOBAL ROUTES
+# The leaves were balanced on placement estimates. The arrivals are measured
+# again on the global routes, early leaf groups get more delay and the port
+# budgets, which count from the mean arrival, are read again.
+source $flow/clock_balance.tcl
+estimate_parasitics -global_routing
+report_clock_latency -scenes ss > $reports/4_1_grt_latency_pre_balance.rpt
+global_route -start_incremental
+set ::delay_buffers 1000000
+set ::leaf_buffers 1000000
+foreach clock [all_clocks] {
+  balance_leaves [get_name $clock]
+}
+estimate_parasitics -global_routing
+repair_leaf_slew
+detailed_placement
+foreach net [sta::find_all_clk_nets] {
+  $net setSigType CLOCK
+}
+keep_clock_cells_out_of_bands
+global_connect
+global_route -end_incremental -allow_congestion
+source $flow/read_sdc.tcl
+
 # TIMING REPAIR ON GLOBAL ROUTES
 # Slew and timing are repaired against the routed estimate; each round is
 # legalized and its moved nets routed again.

@@ -1,5 +1,8 @@
 # PARASITIC ESTIMATES
+# Clock trunks are routed on met3 and met4, so clock wires are estimated with
+# their mean resistance and capacitance in place of the platform's met3.
 source $::env(RC_TCL)
+set_wire_rc -clock -layers {met3 met4}
 
 # ROUTING LAYERS
 # Signals stay on met1 to met4 and clocks above the leaf buffers on met3 and
