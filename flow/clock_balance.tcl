@@ -56,8 +56,11 @@ proc repair_leaf_slew {} {
       incr buffered
     }
   }
+  # A resized cell may be held FIRM outside a band; it is freed so that the
+  # caller's legalization can make room for its new width.
   foreach entry $resized {
     replace_cell {*}$entry
+    [sta::sta_to_db_inst [lindex $entry 0]] setPlacementStatus PLACED
   }
   puts "leaf slew: [llength $resized] drivers resized, $buffered buffered"
   return [expr {[llength $resized] + $buffered}]

@@ -190,6 +190,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   if {![repair_leaf_slew]} break
   detailed_placement
 }
+keep_clock_cells_out_of_bands
 
 # ELECTRICAL REPAIR
 # Both modes hold scan_en and test_mode by case analysis, so placement left
