@@ -52,6 +52,10 @@ export CLOCK_LAYERS  := met3-met4
 export PAD_SIGNAL_PINS := 5
 export PLACE_DENSITY := 0.50
 export HOLD_MARGIN   := 0.05
+# drivers beside the SRAM pins and the largest load each takes (pF), a quarter
+# of its Liberty limit at ss; buf_2 loads the long net less than buf_1 would
+export SRAM_PIN_BUFFERS := sky130_fd_sc_hd__buf_2 0.050 sky130_fd_sc_hd__buf_4 0.088 \
+  sky130_fd_sc_hd__buf_6 0.124 sky130_fd_sc_hd__buf_8 1.0
 
 # CLOCK TREE AND ROUTING
 export SHIFT_SDC_FILE := constraints/shift.sdc
@@ -81,9 +85,16 @@ export GRT_ADJUSTMENT := met1 0.25 met2 0.2 met3 0.0 met4 0.0
 export GRT_CONGESTION_ITERATIONS := 100
 export GRT_SETUP_FLOOR := -0.1
 export GRT_HOLD_FLOOR := -0.02
+# slew and load repair on global routes, percent below the limit: the worst
+# SRAM net of r06 routed 12.4% longer than its guide, and slew grows with
+# the square of the length, load with the length
+export REPAIR_SLEW_MARGIN := 21
+export REPAIR_CAP_MARGIN := 11
 export ANTENNA_DIODE := sky130_fd_sc_hd__diode_2
 export ANTENNA_ITERATIONS := 5
-export ANTENNA_MARGIN := 30
+# 99th percentile of routed over guide length per layer on runs over 100 um
+# in r06: 1.25 on met3, at most 1.05 on the other layers
+export ANTENNA_MARGIN := 20
 # the count stood at about 700 from iteration 20 on (run r04)
 export DRT_END_ITERATION := 30
 # met4 blockage outside the SRAM's long sides during detailed route: width,

@@ -129,6 +129,10 @@ proc split_band_crossings {} {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
+    # The designed top (port buffers, trunk, H-tree) is left whole, because
+    # a buffer on one of its branches would unbalance every tap below it;
+    # its buffers stand outside the bands and its steps can too.
+    if {[[$driver getInst] getSourceType] eq "NETLIST"} continue
     set box [[$driver getInst] getBBox]
     set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set driver_y [$box yMin]

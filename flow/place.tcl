@@ -3,6 +3,9 @@ source $flow/corners.tcl
 read_db $::env(FLOW_DIR)/2_2_scan.odb
 source $flow/read_sdc.tcl
 source $flow/setup.tcl
+
+# SRAM PIN DRIVERS
+source $flow/sram_pins.tcl
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR

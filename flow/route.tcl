@@ -82,14 +82,17 @@ foreach net [sta::find_all_clk_nets] {
 keep_clock_cells_out_of_bands
 global_connect
 global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
 source $flow/read_sdc.tcl
 
 # TIMING REPAIR ON GLOBAL ROUTES
 # Slew and timing are repaired against the routed estimate; each round is
-# legalized and its moved nets routed again.
+# legalized and its moved nets routed again. Slew and load are repaired
+# with a margin, because the detailed routes of r06 came out up to 12%
+# longer than their guides.
 utl::teeStringBegin
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -103,13 +106,47 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
+set timing_route [utl::teeStringEnd]
 
 # ANTENNAS
 # The SRAM view gives each input a gate area, so nets into the macros count.
+proc diode_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(ANTENNA_DIODE)} { incr count }
+  }
+  return $count
+}
+set diodes_before [diode_count]
+# Diode insertion sets the gate beside each diode PLACED, which frees the
+# SRAM pin drivers and clock trunk cells; they are held FIRM again.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} { lappend held $inst }
+}
+utl::teeStringBegin
 repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
   -ratio_margin $::env(ANTENNA_MARGIN)
+set diodes_added [expr {[diode_count] - $diodes_before}]
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
+
+# A net that one diode does not mend gets another in each pass (up to 20 on
+# one net), and in r06 that load took 247 diode pins past the slew limit.
+# Slew is repaired once more with the diodes in place.
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
 check_placement -verbose -report_file_name $reports/4_1_grt_check.rpt
-set repair_route [utl::teeStringEnd]
+set antenna_route [utl::teeStringEnd]
+set antenna_counts [regexp -all -inline -line {Found (\d+) antenna violations} $antenna_route]
+if {![llength $antenna_counts]} {
+  utl::error FLW 23 "no antenna violation count found in the repair_antennas output"
+}
+set repair_route "$timing_route\n$antenna_route"
 set overflow [route_overflow $repair_route]
 
 # New buffers and diodes join the supply nets.
@@ -126,6 +163,13 @@ foreach text [list $first_route $repair_route] {
   puts $handle [join [regexp -all -inline -line {^(?:Layer|[-]{20,}|li1|met[1-5]|Total)\s.*$} $text] \n]
   puts $handle ""
 }
+close $handle
+set handle [open $reports/4_1_grt_antenna.rpt w]
+puts $handle "ratio margin: $::env(ANTENNA_MARGIN)%"
+puts $handle "diodes inserted: $diodes_added"
+# Each pass counts before and after its jumpers, and nothing counts after the
+# last pass.
+puts $handle "violations counted per pass, before and after jumpers: [join [lmap {line count} $antenna_counts {set count}] {, }]"
 close $handle
 set picture $reports/4_1_grt.png
 save_image -width 2400 -display_option [list "Heat Maps/Routing Congestion" true] \

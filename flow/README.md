@@ -158,6 +158,32 @@ placement is timing-driven at a target density of 0.5, without routability mode.
 runs `repair_design`, legalization, setup repair, hold repair with a 0.05 ns margin and a final
 legalization, followed by `check_placement` and `global_connect`.
 
+Before that repair, `sram_pins.tcl` gives every SRAM signal pin a driver of its own beside the
+pin, so that the net on the pin is a few microns long and the long wire from the spine ends
+at a standard-cell input. The macros are found as block masters and the clock pins (Liberty
+`clock : true`) are left to the clock tree. Each input gets a buffer, each used `dout1` pin a
+buffer ahead of its loads, and each tied input a tie cell of its own. The cell goes just outside
+the hard blockage along the macro edge, centred on the pin. Its size is the smallest in
+`SRAM_PIN_BUFFERS` whose load limit covers the load on placement parasitics:
+
+| Buffer | Largest load (pF) |
+|---|---|
+| buf_2 | 0.050 |
+| buf_4 | 0.088 |
+| buf_6 | 0.124 |
+| buf_8 | any larger load |
+
+The limits are a quarter of each cell's `max_capacitance` at ss (buf_8 and up carry a flat
+5 pF there). buf_1 is left out because buf_2 has the smaller input capacitance. The whole
+design is then legalized, and the drivers are set FIRM, so that later legalization moves
+other cells around them. The short net at each SRAM pin is dont_touch, so that repair neither
+buffers it nor removes its driver. The `dout1` buffers are dont_touch as well, because repair
+would otherwise upsize them for their long nets and a FIRM cell that grows can leave its row.
+They get their supply from `global_connect` first, since it skips dont_touch cells. The input
+buffers stay free, because `repair_design` stops (RSZ-3006) when a net it buffers has a
+dont_touch load. Diode insertion at global route sets the gates beside its diodes PLACED, so
+`route.tcl` sets every cell that was FIRM before it back to FIRM.
+
 ## Checks
 
 `make ci-flow` fails on an SDC object that matches nothing (any STA "not found" warning while
@@ -210,7 +236,14 @@ repaired, hold a second time with `scan_en` free so that the shift paths are rep
 would step through a band with a buffer just past it, and routes again. It then repairs slew,
 setup and hold (in both modes) on global route parasitics, repairs antennas with diodes and
 stops before detailed routing on any overflow or on slack below `GRT_SETUP_FLOOR` or
-`GRT_HOLD_FLOOR`, with the congestion report and picture written.
+`GRT_HOLD_FLOOR`, with the congestion report and picture written. Slew is repaired once more
+after the diodes are in, since they load the nets they sit on. `4_1_grt_antenna.rpt` gives the
+diodes inserted and the violations that the router counted in each pass.
+
+Slew and load are repaired with the margins `REPAIR_SLEW_MARGIN` and `REPAIR_CAP_MARGIN`
+(percent of the limit), and antennas with `ANTENNA_MARGIN`, which the detailed route's antenna
+round uses too. They follow from the detailed routes of r06 against their guides, as derived in
+the run record "r08: SRAM pin nets".
 
 `route_detail.tcl` puts a temporary met4 blockage outside each long side of every SRAM, open
 0.5 um either side of each connected pin, so that the router enters those
