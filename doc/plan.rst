@@ -256,19 +256,53 @@ Pins
 Clock tree
 ----------
 
-Both clocks enter on the west edge, and each port gets a root buffer beside its pin. The
-tree is built with the SRAM clock pins taken off the clock nets, because the tree builder
-would otherwise put them on one macro tree with the clock gates and clock them apart from the
-flip-flops. The SRAM pins then hang on a branch of their own from the root, through a branch
-buffer in the spine and one buffer beside each pin.
+Both clocks enter on the west edge, and each port gets a ``clkbuf_16`` beside its pin. The top
+of each tree is built from the floorplan by a script, and the tree builder only grows the
+local trees below it.
 
-The builder balances gated branches only coarsely, so each leaf driver whose flip-flops arrive
-early gets delay cells (``clkdlybuf4s25_1``, whose ss to ff ratio matches the tree's) ahead of
-it, up to the 95th percentile of the arrivals at ss. Every cell on a trunk net is moved out of
-the met4 bands, and a trunk net that would step through a band is split by a buffer just past
-it, so that its part across the band runs straight on met3. The trunk nets carry the met3 to
-met4 clock layer range. Port budgets are read again once the tree is built, since they count
-from the mean clock arrival.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Placed
+   * - Port buffer
+     - ``clkbuf_16``
+     - beside the clock pin
+   * - Trunk
+     - ``clkbuf_16`` every 900 um at most
+     - along the way from the pin to the centre of the clock's registers
+   * - H-tree
+     - ``clkbuf_16`` at the root, at every second level and at the taps
+     - at the centre of each box, the registers' bounding box split in two along its longer
+       side until a box is at most 360 um on each side (12 taps for ``clk_sample``, 5 to 6
+       for ``clk_fabric``)
+   * - Clock gates
+     - ``sdlclkp_4``
+     - on the branch above the taps, so that a gate stands in for a tap buffer and gated
+       registers sit at the depth of free ones
+   * - Local trees
+     - tree builder, ``clkbuf_8`` and ``clkbuf_16``, clusters of 30 within 60 um
+     - under each tap and each gate output
+   * - SRAM branch
+     - ``clkbuf_16`` in the spine, ``clkbuf_8`` beside each SRAM clock pin
+     - from the net that feeds the H-tree root
+
+Every level of the H-tree from the root to a tap has the same wire length and the same
+number of buffers, so the taps are balanced by construction. The local trees differ in depth
+with their register count, and the SRAM branch is shorter, so each leaf driver whose
+registers arrive early gets delay cells (``clkdlybuf4s25_1``, whose ss to ff ratio matches the
+tree's) and a trim buffer ahead of it, up to the 95th percentile of the arrivals at ss. This
+is done on placement estimates at the clock tree and again on global-route parasitics before
+detailed routing. Clock wires are estimated with the mean resistance and capacitance of met3
+and met4, the layers that the trunk nets are given. A leaf driver whose worst clock pin is
+over 0.25 ns at ss (150 ps at tt with margin) is resized or split in two.
+
+Every buffer of the designed top stands outside the met4 bands, and every other cell on a
+trunk net is moved out of them, so that trunk nets can step vertically on met4 at either end.
+A local trunk net that crosses a band is split by a buffer just past it. Port budgets are
+read again once the tree is built and again after the balance at global route, since they
+count from the mean clock arrival.
 
 Size
 ----

@@ -3,7 +3,7 @@
 # A leaf driver whose worst sink is over CTS_LEAF_SLEW at ss is taken to the
 # next clock buffer size, and a gate or a largest buffer gets a buffer of
 # the largest size between it and its sinks.
-proc repair_leaf_slew {} {
+proc repair_leaf_slew {{resize 1}} {
   set sizes $::env(CTS_BUFFERS)
   set largest [lindex $sizes end]
   set worst {}
@@ -23,11 +23,12 @@ proc repair_leaf_slew {} {
     set cell [get_cells -of_objects [get_pins $driver]]
     set master [get_property [get_lib_cells -of_objects $cell] name]
     set index [lsearch -exact $sizes $master]
-    if {$index >= 0 && $index < [llength $sizes] - 1} {
+    if {$resize && $index >= 0 && $index < [llength $sizes] - 1} {
       lappend resized [list $cell [lindex $sizes [expr {$index + 1}]]]
       continue
     }
-    # Largest buffers, gates and delay cells keep their master; their sinks
+    # Largest buffers, gates, delay cells and, without resize, every driver
+    # keep their master; their sinks
     # are split in two halves along the longer side, each behind a largest
     # buffer at its centre, so that both drive and wire shrink.
     set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]

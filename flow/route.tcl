@@ -73,8 +73,10 @@ set ::leaf_buffers 1000000
 foreach clock [all_clocks] {
   balance_leaves [get_name $clock]
 }
+# A resize here leaves the global-route parasitics inconsistent for the
+# repair below (EST-0104 in r09), so drivers are split rather than resized.
 estimate_parasitics -global_routing
-repair_leaf_slew
+repair_leaf_slew 0
 detailed_placement
 foreach net [sta::find_all_clk_nets] {
   $net setSigType CLOCK
