@@ -28,9 +28,9 @@ proc repair_leaf_slew {{resize 1}} {
       continue
     }
     # Largest buffers, gates, delay cells and, without resize, every driver
-    # keep their master; their sinks
-    # are split in two halves along the longer side, each behind a largest
-    # buffer at its centre, so that both drive and wire shrink.
+    # keep their master. Their sinks are split in two halves along the
+    # longer side, each behind a largest buffer at its centre, so that both
+    # drive and wire shrink.
     set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
     set points [lmap load $loads {
       set box [[[sta::sta_to_db_pin $load] getInst] getBBox]
