@@ -300,7 +300,7 @@ over 0.25 ns at ss (150 ps at tt with margin) is resized or split in two.
 
 Every buffer of the designed top stands outside the met4 bands, and every other cell on a
 trunk net is moved out of them, so that trunk nets can step vertically on met4 at either end.
-A local trunk net that crosses a band is split by a buffer just past it. Port budgets are
+Trunk nets cross the bands on met3. Port budgets are
 read again once the tree is built and again after the balance at global route, since they
 count from the mean clock arrival.
 

@@ -110,12 +110,8 @@ foreach net [sta::find_all_clk_nets] {
   $net setSigType CLOCK
 }
 
-# BAND CROSSINGS
-# Local trunk nets that cross a band are split here rather than at global
-# route, so that leaf balancing sees the added buffers (in r09 the splits at
-# global route moved the balance target from 4.90 to 5.59 ns).
-set ::band_crossings 0
-untangle_bands
+clock_cells_out_of_bands
+detailed_placement
 
 # SRAM CLOCK BRANCH
 # The pins go back on the net that feeds the H-tree root, behind a branch

@@ -37,24 +37,13 @@ keep_clock_cells_out_of_bands
 foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-proc route_all {} {
-  global reports
-  global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
-    -congestion_report_file $reports/4_1_grt_congestion.rpt -allow_congestion -verbose
-}
+# Trunk nets cross the bands on met3. They are not split by a buffer past a
+# band: such splits unbalanced the H-tree and the local trees (runs r07 and
+# r09), and global route had no overflow without them.
 utl::teeStringBegin
-route_all
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+  -congestion_report_file $reports/4_1_grt_congestion.rpt -allow_congestion -verbose
 set first_route [utl::teeStringEnd]
-
-# BAND CROSSINGS
-# Split the trunk nets whose routes step through a band, then route again.
-set ::band_crossings 0
-if {[split_band_crossings]} {
-  detailed_placement
-  utl::teeStringBegin
-  route_all
-  set first_route [utl::teeStringEnd]
-}
 set first_overflow [route_overflow $first_route]
 # Incremental routes print their congestion table only when verbose.
 grt::set_verbose 1
