@@ -57,6 +57,9 @@ source $flow/clock_balance.tcl
 estimate_parasitics -global_routing
 report_clock_latency -scenes ss > $reports/4_1_grt_latency_pre_balance.rpt
 global_route -start_incremental
+# insert_buffer legalizes each new cell, which needs the legalizer's grid
+# (without it the session stopped on SIGFPE in r09).
+detailed_placement
 set ::delay_buffers 1000000
 set ::leaf_buffers 1000000
 foreach clock [all_clocks] {
