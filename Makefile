@@ -27,7 +27,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD    := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PY := openroad -python -no_init -no_splash
 
-.PHONY: synth floorplan gpl place ci-flow check-floorplan flow-clean FORCE cts route finish handoff signoff
+.PHONY: synth floorplan gpl place ci-flow check-floorplan flow-clean FORCE cts route eco finish handoff signoff
 .NOTPARALLEL: synth floorplan gpl place ci-flow check-floorplan
 .DELETE_ON_ERROR:
 
@@ -93,7 +93,7 @@ $(STAMPS)/gpl.sum: FORCE
 	$(call stamp,flow/gpl.tcl $(PLACE_SCRIPTS),$(PLACE_SETTINGS))
 
 $(STAMPS)/place.sum: FORCE
-	$(call stamp,flow/place.tcl flow/sram_pins.tcl $(PLACE_SCRIPTS),$(PLACE_SETTINGS) MACRO_HALO SRAM_PIN_BUFFERS)
+	$(call stamp,flow/place.tcl flow/sram_pins.tcl $(PLACE_SCRIPTS),$(PLACE_SETTINGS) MACRO_HALO SRAM_PIN_BUFFERS SCAN_PORT_BUFFER)
 
 $(FLOW_DIR)/2_1_gpl.odb: $(STAMPS)/gpl.sum $(FLOW_DIR)/1_floorplan.odb
 	$(OPENROAD) -log $(LOGS)/2_1_gpl.log flow/gpl.tcl
@@ -130,6 +130,7 @@ FORCE:
 
 cts: $(FLOW_DIR)/3_cts.odb
 route: $(FLOW_DIR)/4_route.odb $(REPORTS)/4_route_layers.rpt
+eco: $(FLOW_DIR)/5_eco.odb $(REPORTS)/5_eco_clean.rpt
 finish: $(FLOW_DIR)/6_final.gds $(REPORTS)/6_final_func_timing.rpt $(REPORTS)/6_final_shift_timing.rpt
 
 BACK_END_SCRIPTS := flow/corners.tcl flow/read_sdc.tcl flow/setup.tcl flow/reports.tcl \
@@ -162,7 +163,7 @@ $(STAMPS)/grt.sum: FORCE
 	$(call stamp,flow/route.tcl flow/cts_bands.tcl $(BACK_END_SCRIPTS),$(GRT_SETTINGS))
 
 $(STAMPS)/route.sum: FORCE
-	$(call stamp,flow/route_detail.tcl $(BACK_END_SCRIPTS),$(ROUTE_SETTINGS))
+	$(call stamp,flow/route_detail.tcl flow/route_fences.tcl $(BACK_END_SCRIPTS),$(ROUTE_SETTINGS))
 
 # Global route stops before detailed routing on overflow, or on slack below
 # GRT_SETUP_FLOOR or GRT_HOLD_FLOOR, with the congestion report and picture written.
@@ -180,6 +181,30 @@ $(REPORTS)/4_route_layers.rpt: flow/route_check.py $(FLOW_DIR)/4_route.odb
 	$(OPENROAD_PY) flow/route_check.py --db $(FLOW_DIR)/4_route.odb --report $@ \
 	  2>&1 | tee $(LOGS)/4_3_route_check.log
 
+# ECO
+
+# Repair on the extracted routed database, each corner extracted in a session
+# of its own. Only the nets that the repair touched are routed again, each
+# route in a fresh session (flow/eco_route.sh). The database is written even
+# with violations left, and the check rule then fails on them, which stops
+# the finish.
+ECO_SETTINGS := $(ROUTE_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS RCX_MAX RCX_MIN ECO_ROUTE_TRIES
+
+$(STAMPS)/eco.sum: FORCE
+	$(call stamp,flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_wires.py flow/route_fences.tcl flow/finish_rcx.tcl \
+	  $(BACK_END_SCRIPTS),$(ECO_SETTINGS))
+
+$(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco.sum $(FLOW_DIR)/4_route.odb
+	RCX_STAGE=4_route CORNER=ss RCX_RULES=$(RCX_MAX) SPEF=$(FLOW_DIR)/4_route_ss.spef \
+	  $(OPENROAD) -log $(LOGS)/5_1_rcx_ss.log flow/finish_rcx.tcl
+	RCX_STAGE=4_route CORNER=ff RCX_RULES=$(RCX_MIN) SPEF=$(FLOW_DIR)/4_route_ff.spef \
+	  $(OPENROAD) -log $(LOGS)/5_2_rcx_ff.log flow/finish_rcx.tcl
+	$(OPENROAD) -log $(LOGS)/5_3_eco_repair.log flow/eco.tcl
+	flow/eco_route.sh
+
+$(REPORTS)/5_eco_clean.rpt: flow/eco_check.sh $(FLOW_DIR)/5_eco.odb
+	flow/eco_check.sh $(REPORTS)/5_eco.rpt > $@
+
 FINISH_SETTINGS := $(ROUTE_SETTINGS) TECH_LEF SC_LEF RCX_MAX RCX_MIN SRAM_GDS SC_GDS KLAYOUT_MAP
 
 export SPEF_SS := $(FLOW_DIR)/6_final_ss.spef
@@ -190,10 +215,10 @@ $(STAMPS)/finish.sum: FORCE
 
 # Database and DEF are written before any extraction, which drops the
 # router's patches. Each corner is extracted in a session of its own.
-$(FLOW_DIR)/6_final.odb: $(STAMPS)/finish.sum $(FLOW_DIR)/4_route.odb
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/finish.sum $(FLOW_DIR)/5_eco.odb $(REPORTS)/5_eco_clean.rpt
 	$(OPENROAD) -log $(LOGS)/6_1_final.log flow/finish.tcl
-	CORNER=ss RCX_RULES=$(RCX_MAX) SPEF=$(SPEF_SS) $(OPENROAD) -log $(LOGS)/6_2_rcx_ss.log flow/finish_rcx.tcl
-	CORNER=ff RCX_RULES=$(RCX_MIN) SPEF=$(SPEF_FF) $(OPENROAD) -log $(LOGS)/6_3_rcx_ff.log flow/finish_rcx.tcl
+	RCX_STAGE=6_final CORNER=ss RCX_RULES=$(RCX_MAX) SPEF=$(SPEF_SS) $(OPENROAD) -log $(LOGS)/6_2_rcx_ss.log flow/finish_rcx.tcl
+	RCX_STAGE=6_final CORNER=ff RCX_RULES=$(RCX_MIN) SPEF=$(SPEF_FF) $(OPENROAD) -log $(LOGS)/6_3_rcx_ff.log flow/finish_rcx.tcl
 
 $(REPORTS)/6_final_%_timing.rpt: $(FLOW_DIR)/6_final.odb
 	$(call mode_timing,6_final,$*,$(if $(filter shift,$*),$(SHIFT_SDC_FILE),$(SDC_FILE)),spef)

@@ -52,6 +52,7 @@ export CLOCK_LAYERS  := met3-met4
 export PAD_SIGNAL_PINS := 5
 export PLACE_DENSITY := 0.50
 export HOLD_MARGIN   := 0.05
+export SCAN_PORT_BUFFER := sky130_fd_sc_hd__buf_4
 # drivers beside the SRAM pins and the largest load each takes (pF), a quarter
 # of its Liberty limit at ss; buf_2 loads the long net less than buf_1 would
 export SRAM_PIN_BUFFERS := sky130_fd_sc_hd__buf_2 0.050 sky130_fd_sc_hd__buf_4 0.088 \
@@ -65,9 +66,10 @@ export CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
 export CTS_TOP_BUFFER := sky130_fd_sc_hd__clkbuf_16
 export CTS_TRUNK_SPAN := 900
 export CTS_TAP_SPAN  := 360
-# leaves: drive 8 and up, worst clock pin slew at ss (the tt limit is 0.15 ns)
+# leaves: drive 8 and up, worst clock pin slew at ss; 0.25 gave up to 169 ps
+# at tt on routed parasitics (r09), against the limit of 150
 export CTS_BUFFERS   := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CTS_LEAF_SLEW := 0.25
+export CTS_LEAF_SLEW := 0.20
 export CTS_CLUSTER_SIZE := 30
 export CTS_CLUSTER_DIAMETER := 60
 # leaf balancing, ns at ss with their wire: a delay cell for the bulk, whose
@@ -76,7 +78,9 @@ export CTS_DELAY_BUFFER := sky130_fd_sc_hd__clkdlybuf4s25_1
 export CTS_DELAY_STEP := 0.6
 export CTS_TRIM_BUFFER := sky130_fd_sc_hd__clkbuf_8
 export CTS_TRIM_STEP := 0.25
-export CTS_BALANCE_QUANTILE := 0.95
+# the 95th percentile left the latest port register 0.596 ns after the port
+# registers' mean at ss (r09, limit 0.5)
+export CTS_BALANCE_QUANTILE := 0.99
 # clock wires are split above this length (um) once the SRAM branch is in
 export CTS_MAX_WIRE  := 1000
 # global route: capacity taken off each layer, and the gate before detailed
@@ -101,6 +105,8 @@ export DRT_END_ITERATION := 30
 # and the opening either side of each connected pin's centre (um)
 export EDGE_FENCE_WIDTH := 0.45
 export EDGE_FENCE_GAP := 0.5
+# ECO: route sessions, each after a net without pin access lost its wire
+export ECO_ROUTE_TRIES := 4
 export FILL_CELLS    := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 # FINISH AND HAND-OFF

@@ -1,5 +1,5 @@
 set_thread_count $::env(THREADS)
-read_db $::env(FLOW_DIR)/4_route.odb
+read_db $::env(FLOW_DIR)/5_eco.odb
 set reports $::env(FLOW_DIR)/reports
 
 # Every cell, fill included, joins the supply nets before anything is written.

@@ -1,5 +1,6 @@
 set_thread_count $::env(THREADS)
-read_db $::env(FLOW_DIR)/6_final.odb
+set stage $::env(RCX_STAGE)
+read_db $::env(FLOW_DIR)/$stage.odb
 set corner $::env(CORNER)
 set spef $::env(SPEF)
 file delete -force $spef
@@ -12,7 +13,7 @@ foreach net [[ord::get_db_block] getNets] {
 # A database from placement, used to try these scripts, has no wires.
 # OpenRCX writes no SPEF for it, and the timing that reads the SPEF stops.
 if {$routed == 0} {
-  utl::warn FLW 60 "6_final.odb holds no routed signal net, so no SPEF is written for $corner"
+  utl::warn FLW 60 "$stage.odb holds no routed signal net, so no SPEF is written for $corner"
 } else {
   # EXTRACTION
   # One corner a session: the rules file holds a single model, and this

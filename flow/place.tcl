@@ -6,6 +6,26 @@ source $flow/setup.tcl
 
 # SRAM PIN DRIVERS
 source $flow/sram_pins.tcl
+
+# SCAN PORT BUFFERS
+# The chains are stitched after buffer_ports, so a scan port can meet its
+# flop directly (scan_in[4] on a synchronizer's SCD pin in r09). Each such
+# port gets a buffer beside its pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set bterm [$block findBTerm [get_name $port]]
+  set net [get_nets [[$bterm getNet] getName]]
+  set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]
+  if {[llength $cells] == 1 && [get_property [get_lib_cells -of_objects $cells] is_buffer]} continue
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax], [$box xCenter])) / double($dbu)}]
+  set y [expr {max([$core yMin], min([$core yMax], [$box yCenter])) / double($dbu)}]
+  insert_buffer -buffer_cell $::env(SCAN_PORT_BUFFER) -net $net -location [list $x $y] \
+    -buffer_name scan_port_[incr scan_port_buffers] -net_name scan_port_[set scan_port_buffers]_net
+}
+puts "[expr {[info exists scan_port_buffers] ? $scan_port_buffers : 0}] scan ports buffered"
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR

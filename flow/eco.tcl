@@ -1,0 +1,109 @@
+set flow [file dirname [info script]]
+source $flow/corners.tcl
+read_db $::env(FLOW_DIR)/4_route.odb
+set ::clock_tree_built 1
+source $flow/read_sdc.tcl
+source $flow/setup.tcl
+set reports $::env(FLOW_DIR)/reports
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# Each corner was extracted from 4_route.odb in a session of its own.
+read_spef -corner ss $::env(FLOW_DIR)/4_route_ss.spef
+read_spef -corner ff $::env(FLOW_DIR)/4_route_ff.spef
+
+proc worst_slacks {} {
+  set slacks [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  lappend slacks [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return $slacks
+}
+set before [worst_slacks]
+puts [format "eco: before repair setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$before]
+
+# Every net's pins and places, to find the nets that the repair touches.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+      [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return [lsort $pins]
+}
+set old_pins {}
+set old_masters {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set old_pins [$net getName] [net_pins $net]
+}
+foreach inst [$block getInsts] {
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+global_route -start_incremental
+# Routed nets into the SRAM inputs and from its outputs come out longer than
+# their global routes: slew and capacitance are repaired first.
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Nets created by the repair have no parasitics in this session (EST-0027),
+# so their new drivers were sized for no wire. In r07 a clkbuf_1 so chosen
+# drove 0.14 pF of routed wire at 2.5 ns slew. One more repair_design on
+# placement estimates, which cover every net, upsizes them.
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+# Cells that kept their master are locked, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_masters $name] || [dict get $old_masters $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set after [worst_slacks]
+puts [format "eco: after repair (placement estimates) setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$after]
+
+# STALE WIRES
+# A net whose pins changed or moved loses its wire and gets a global route,
+# which is all that the detailed route in the next session routes again.
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq [net_pins $net]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
+}
+global_route -end_incremental -allow_congestion
+puts "eco: [llength $rerouted] nets to route again"
+
+# OUTPUTS
+set handle [open $reports/5_eco_nets.txt w]
+puts $handle [join [lsort $rerouted] \n]
+close $handle
+set handle [open $reports/5_eco_repair.rpt w]
+puts $handle [format "before repair, extracted 4_route: setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$before]
+puts $handle [format "after repair, placement estimates: setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$after]
+puts $handle "nets routed again: [llength $rerouted]"
+close $handle
+write_db $::env(FLOW_DIR)/5_1_eco_repair.odb

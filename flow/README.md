@@ -15,6 +15,7 @@ lives in `flow/config.mk`, grouped by stage. Outputs go to `build/synth/` and `b
 | `make place` | `build/flow/2_place.odb` | scan stitching, repair, legalization, setup and hold repair |
 | `make ci-flow` | checks on `2_1_gpl.odb` | synthesis, floorplan and global placement, then the CI checks |
 | `make check-floorplan` | report on stdout | `flow/check_floorplan.py` on `2_place.odb` |
+| `make eco` | `build/flow/5_eco.odb`, `reports/5_eco.rpt` | extraction of `4_route.odb`, repair, detailed route of the changed nets, the ECO check |
 | `make finish` | `build/flow/6_final.odb`, `.def`, `.gds`, SPEF per corner | write-out, extraction, GDS stream, timing on the SPEF |
 | `make handoff` | `build/handoff/` | abstract, netlists, Liberty and SPEF per corner, SDC, GDS, each read back |
 | `make signoff` | `build/signoff/summary.txt` | everything through `make finish` and `make handoff`, then the sign-off command and our own checks |
@@ -253,9 +254,68 @@ blockages, places fill and writes `4_route.odb` even with violations left, so th
 run shows them. `route_check.py` then measures wire per layer and the clock trunk layers in a
 rule of its own, which never deletes the database.
 
+## ECO
+
+The ECO stage repairs the routed block on its extracted parasitics and routes again only the
+nets that the repair changed. It reads `4_route.odb` and writes `5_eco.odb`, which `make finish`
+reads. It runs as a sequence of sessions:
+
+| Step | Script | Output in `build/flow/` |
+|---|---|---|
+| Extraction of `4_route.odb`, one corner a session | `finish_rcx.tcl` | `4_route_ss.spef`, `4_route_ff.spef` |
+| Repair and legalization | `eco.tcl` | `5_1_eco_repair.odb`, `reports/5_eco_repair.rpt`, `reports/5_eco_nets.txt` |
+| Detailed route, antennas and fill, at most `ECO_ROUTE_TRIES` sessions | `eco_route.sh`, `eco_route.tcl` | `5_eco.odb`, `reports/5_eco.rpt` |
+| Check | `eco_check.sh` | `reports/5_eco_clean.rpt` |
+
+### Repair
+
+`eco.tcl` reads the ss SPEF (max RC) and the ff SPEF (min RC) and runs `repair_design` for slew
+and capacitance, setup repair, and hold repair with `HOLD_MARGIN` in functional mode and again
+with `scan_en` and `test_mode` free, so that the shift paths are repaired too. The nets that
+these steps create have no parasitics in that session (EST-0027), so their new drivers are
+sized for no wire. A last `repair_design` on placement estimates, which cover every net, upsizes
+them. The slack that the session prints after the repair rests on those estimates, and the
+figures that count come from the extracted ECO database.
+
+Fill is removed first. Every cell that keeps its master is LOCKED around `detailed_placement`, so
+only new and resized cells move. A net whose pins, masters, places or orientations changed then
+loses its wire and gets a global route between `global_route -start_incremental` and
+`-end_incremental`. The list is written to `reports/5_eco_nets.txt`.
+
+### Route
+
+Each route runs in a fresh session from `5_1_eco_repair.odb`, with the met4 edge fences of the
+route stage (`route_fences.tcl`) in place. A net that kept its wire counts as routed, so the
+router's first three iterations route only the nets without a wire, and later iterations only
+rip up nets at markers.
+
+The router can stop with DRT-1231 on a pin without an access point, also on a net that the
+repair did not touch. Note that by then it has taken every wire out of the database and puts
+them back only at its end. A database written after the error holds no wires at all, and a
+second `detailed_route` in the same session reroutes the whole block. So the session writes
+nothing. It records the net in `reports/5_eco_dropped.txt` and exits with code 3, and the next
+session drops the wires of the recorded nets before routing. After `ECO_ROUTE_TRIES` (4)
+sessions the stage stops with FLW-0084.
+
+After a clean return, `check_antennas` runs. On any antenna net one round of `repair_antennas`
+and detailed routing follows in the same session, as in the route stage, since a second route
+after a clean one stays incremental. Fill is placed and `5_eco.odb` is written even with
+violations left, so that they can be inspected and timed.
+
+### Report and check
+
+`reports/5_eco.rpt` holds the slack before and after the repair, the nets routed again, the
+final marker count of the router, the antenna nets of `check_antennas`, the nets dropped after
+DRT-1231, the time of each route session, and the nets whose wires differ from `4_route.odb`
+(`eco_wires.py`), split into nets that the ECO dropped and nets that the router moved around them.
+
+The rule of `reports/5_eco_clean.rpt` fails with FLW-0091 on any marker or antenna net left, and
+with FLW-0090 if the report lacks either count. `6_final.odb` depends on it, so `make finish`
+never runs on a database that the ECO left with violations.
+
 ## Finish
 
-`finish.tcl` reads `4_route.odb`, joins every cell to the supply nets and writes `6_final.odb`
+`finish.tcl` reads `5_eco.odb`, joins every cell to the supply nets and writes `6_final.odb`
 and `6_final.def`. Both are written before any extraction, because `extract_parasitics` drops
 the router's patches. The DEF keeps the met4 band obstructions.
 
