@@ -6,6 +6,7 @@ source $flow/setup.tcl
 
 # SRAM PIN DRIVERS
 source $flow/sram_pins.tcl
+estimate_parasitics -placement
 
 # SCAN PORT BUFFERS
 # The chains are stitched after buffer_ports, so a scan port can meet its
