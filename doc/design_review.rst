@@ -113,6 +113,25 @@ specification, and the test or run that covers it. Bench runs are named by their
      - The fabric side clears ENABLE and sets SRESET_SEEN when it sees the sample reset. The
        minimum sample reset is 100 ns so that this is always seen.
      - ``sreset`` run (reset during a half-written staging sequence)
+   * - DR13
+     - The plan's clock tree was the stock builder's from each port buffer, balanced afterwards
+       by delay cells on placement estimates. In r06 the routed arrivals of ``clk_sample``
+       spread over 1.9 ns at ss around a mean latency of 6.25 ns, port registers sat 1.006 ns
+       from the mean (limit 0.5) and 538 clock pins were over 150 ps at tt.
+     - high
+     - A designed top from the floorplan (trunk repeaters, H-tree to taps, gates above the
+       taps), leaves of drive 8 and up with a slew limit at ss, and balancing again on
+       global-route parasitics (Clock tree in the plan).
+     - Runs r07 and r09 (``runs/r07_designed_clock_tree.rst``), the sign-off clocks check
+   * - DR14
+     - The plan drove the SRAM inputs straight from the spine, 700 um or more away, and read
+       ``dout1`` straight into the read registers. In r06, 592 pins were over the 1.0 ns slew
+       limit (worst ``din0[10]`` of bank 7 at 1.447 ns), one ``dout1`` pin drove 29.02 fF
+       against 27.56 fF, and 1,393 antenna diodes sat on the SRAM input nets.
+     - high
+     - A buffer beside every SRAM input and ahead of every ``dout1`` load, placed by script just
+       outside the macro-edge blockage, and slew repair with a margin from the r06 detours.
+     - Run r08 (``runs/r08_sram_pin_nets.rst``), the sign-off electrical check
 
 The same round checked these and found them to close: arithmetic widths (24-bit
 coefficients, 17-bit lane sum), same-word merging, one frame in four cycles, the SRAM's

@@ -100,9 +100,9 @@ clk_sample setup at ss, func                 +0.039       +0.055           +0.05
 clk_fabric setup at ss, func                 +1.487       +0.316           +0.878
 Hold at ff, func (worst group)               -0.015 (5)   +0.048           +0.046
 Hold at ff, shift                            -0.015 (5)   +0.048           +0.046
-Pins over the slew limit                     592          251              not counted
-Worst slew                                   1.45 ns      3.76 ns          not counted
-Capacitance violations                       1            14               not counted
+Pins over the slew limit                     592          251              227
+Worst slew                                   1.45 ns      3.76 ns          3.01 ns
+Capacitance violations                       1            14               8
 ===========================================  ===========  ===============  ================
 
 Times are in ns, with failing endpoints in parentheses. The r06 column is the flow's own timing
@@ -120,12 +120,19 @@ turned the five worst of these buffers from clkbuf_1 into buf_2 and buf_4 (7 cel
 Run B
 -----
 
-not counted_TEXT
+Run B added the second ``repair_design`` and was otherwise the same. Its first route session
+stopped on the same RESET_B pin after 132 s, and the second routed in 28 minutes: 14:36 to 0
+markers, then an antenna round (43 nets, 328 diodes) and 9:56 to 0 markers again. The stage
+took 33 minutes, and 13 antenna nets remained. Its figures on the re-extracted database are in
+the table. Its worst slew, 3.01 ns at ``_36506_/Y``, is on a two-pin net that the ECO dropped
+and that came back 461.6 um long instead of 20.3 um; why the router took that detour was not
+found.
 
 Not run or not checked
 ----------------------
 
-* The sign-off command, ``make finish`` (it stops at the ECO check), the GDS, DRC and LVS of the
+* The sign-off command, ``make finish`` (the check then stopped it on antenna nets; it now stops
+  only on route markers), the GDS, DRC and LVS of the
   ECO database, and the hand-off views.
 * The 13 antenna nets. A second antenna round cannot add diodes to the SRAM input nets that
   already have one, so those need another cure (a jumper to met4, or a buffer next to the pin).

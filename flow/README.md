@@ -220,21 +220,33 @@ placed pins.
 
 ## Clock tree
 
-`cts.tcl` gives every clock gate drive 4, puts a root buffer beside each clock pin, and takes the
-SRAM clock pins off the clock nets before `clock_tree_synthesis`, so that the builder does not
-put them on one macro tree with the clock gates. They come back behind a branch buffer in the
-spine and a buffer 15 um out from each pin. Leaf balancing then delays every leaf driver whose
-flops arrive early, with `clkdlybuf4s25_1` cells for the bulk and a `clkbuf_4` for the rest, up
-to the 95th percentile of the arrivals at ss, in three passes. Every cell on a trunk net is moved
-out of the met4 bands (`cts_bands.tcl`). `scan_en` and `test_mode` are repaired with their case
-analysis removed, every tie load gets its own tie cell, the SDC is read again with
-`clock_tree_built` set so that port budgets count from the mean arrival, and setup and hold are
-repaired, hold a second time with `scan_en` free so that the shift paths are repaired too.
+`cts.tcl` gives every clock gate drive 4, puts a `clkbuf_16` beside each clock pin and takes the
+SRAM clock pins off the clock nets. `clock_top.tcl` then builds each clock's top from the
+floorplan: repeaters every `CTS_TRUNK_SPAN` from the port buffer to the centre of the clock's
+registers, and an H-tree over their bounding box, split along the longer side until a box is at
+most `CTS_TAP_SPAN` on each side, with `CTS_TOP_BUFFER` at the root, at every second level and at
+the taps. Clock gates stay on the branch above the taps. The top cells are marked as netlist
+cells, so that `clock_tree_synthesis -clk_nets` grows trees only under the taps and the gate
+outputs. The SRAM pins come back on the net that feeds the H-tree root, behind a branch buffer in
+the spine and a buffer beside each pin.
+
+`clock_balance.tcl` holds the two repairs that follow. A leaf driver whose worst clock pin is over
+`CTS_LEAF_SLEW` at ss is resized within `CTS_BUFFERS`, or split in two halves behind largest
+buffers. Leaf balancing delays every leaf driver whose registers arrive early, with
+`clkdlybuf4s25_1` cells for the bulk and a `clkbuf_8` for the rest, up to the
+`CTS_BALANCE_QUANTILE` of the arrivals at ss. Every cell on a trunk net is moved out of the met4
+bands (`cts_bands.tcl`). `scan_en` and `test_mode` are repaired with their case analysis
+removed, every tie load gets its own tie cell, the SDC is read again with `clock_tree_built` set
+so that port budgets count from the mean arrival, and setup and hold are repaired, hold a second
+time with `scan_en` free so that the shift paths are repaired too. Clock wires are estimated with
+the mean resistance and capacitance of met3 and met4 (`setup.tcl`).
 
 ## Route
 
-`route.tcl` sets the layer adjustments of `GRT_ADJUSTMENT`, routes, splits every trunk net that
-would step through a band with a buffer just past it, and routes again. It then repairs slew,
+`route.tcl` sets the layer adjustments of `GRT_ADJUSTMENT` and routes. It measures the clock
+arrivals again on the global routes, balances the leaves once more, repairs leaf slew by
+splitting drivers (a resize there leaves the parasitics inconsistent, EST-0104), routes the
+changes and reads the SDC again for the port budgets. It then repairs slew,
 setup and hold (in both modes) on global route parasitics, repairs antennas with diodes and
 stops before detailed routing on any overflow or on slack below `GRT_SETUP_FLOOR` or
 `GRT_HOLD_FLOOR`, with the congestion report and picture written. Slew is repaired once more
@@ -309,9 +321,11 @@ final marker count of the router, the antenna nets of `check_antennas`, the nets
 DRT-1231, the time of each route session, and the nets whose wires differ from `4_route.odb`
 (`eco_wires.py`), split into nets that the ECO dropped and nets that the router moved around them.
 
-The rule of `reports/5_eco_clean.rpt` fails with FLW-0091 on any marker or antenna net left, and
-with FLW-0090 if the report lacks either count. `6_final.odb` depends on it, so `make finish`
-never runs on a database that the ECO left with violations.
+The rule of `reports/5_eco_clean.rpt` fails with FLW-0091 on any router marker left, and with
+FLW-0090 if the report lacks either count. `6_final.odb` depends on it, so `make finish` never
+runs on a database that the ECO left with markers. Antenna nets left are only reported (warning
+FLW-0092): the sign-off command's antenna check reads them from the GDS, and they stand in
+`signoff/pending` until they are mended.
 
 ## Finish
 
