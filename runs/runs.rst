@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow on the full design. Timing is at ss_100C_1v60 in ``func``
 (SRAM on its typical-only view, so SRAM paths are estimates), hold at ff_n40C_1v95, both from
 the last stage that the run reached: ideal clocks and placement parasitics for r01 and r02,
-global route parasitics for r04, extracted parasitics in the sign-off run for r06. DRC is the
+global route parasitics for r04 and r08, extracted parasitics in the sign-off runs of r06 and
+later. DRC is the
 detailed router's own count.
 
 .. list-table::
@@ -87,10 +88,46 @@ detailed router's own count.
      - 0 (router checker), 0 DRC
      - 42,951
      - 45.63%
+   * - r07
+     - d8f6ebd
+     - global route, stopped (EST-0104)
+     - +1.318 (clock tree)
+     - +1.902 (clock tree)
+     - 0.000
+     - +0.050 (clock tree)
+     - 0
+     - not routed
+     - 37,380
+     - not recorded
+   * - r08
+     - fa62941 with the SRAM pin drivers
+     - global route
+     - +0.133 (global route)
+     - not recorded
+     - 0.000
+     - +0.009 (global route)
+     - 0
+     - not routed
+     - 39,119
+     - 45.33%
+   * - r09
+     - 729b745
+     - GDS and sign-off (SIGNOFF FAIL)
+     - +1.372
+     - +1.206 (output to ``ahb_hrdata``)
+     - 0.000
+     - +0.002
+     - 0
+     - 0 (router checker), 0 DRC
+     - 39,301
+     - 45.37%
 
 Records: ``r01_first_placement.rst`` (LANES, outline, the scan output budget),
 ``r03_global_route_at_macro_edges.rst`` (clock tree, overflow at the macro edges),
 ``r05_detailed_route_at_sram_pins.rst`` (detailed route at the SRAM pins, GDS and the first
 whole sign-off run, r04 to r06), ``r06_dfm_table.rst`` (the DFM table of r06, written by
-``flow/dfm_table.py``). ``signoff.csv`` holds the main figures of r06 as written by the sign-off
-command's ``--record``.
+``flow/dfm_table.py``), ``r06_eco_stage.rst`` (the ECO stage tried on the routed database of
+r06), ``r07_designed_clock_tree.rst`` (the clock tree built from the floorplan),
+``r08_sram_pin_nets.rst`` (drivers beside the SRAM pins, repair margins, antennas),
+``r09_designed_tree_routed.rst`` (the first routed and signed-off run of both).
+``signoff.csv`` holds the main figures as written by the sign-off command's ``--record``.
