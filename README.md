@@ -11,11 +11,15 @@ is hardened flat as one level, `nerine_ccs`, with our own Yosys and OpenROAD sta
 
 ![Routed nerine_ccs: eight SRAMs between the reserved met4 bands, logic in the north band and the centre spine](runs/nerine_ccs_routed.png)
 
-**Status: not signed off.** The first full pass (run r06) went from the synthesized netlist to
-GDS, and the whole sign-off run on it ended in SIGNOFF FAIL with 25 checks passed and four
-failed: antenna, slack, clocks and electrical. Each miss now stands in `signoff/pending`, under
-which the same four checks read OPEN on that database. The RTL is frozen and the outline is
-fixed (below).
+**Status: not signed off.** The latest signed-off layout is run r09 (commit 729b745): a clock
+tree built from the floorplan and a driver beside every SRAM pin. Its sign-off run gave SIGNOFF
+FAIL with 24 checks passed. Slack now passes at every corner in both modes (hold +0.002 ns at
+ff, setup +1.206 ns at ss). Still open: port skew of `clk_sample` (0.596 ns, limit 0.5), clock
+pin slew at tt (169 ps on 36 pins, limit 150), 49 pins over 1.0 ns slew, 11 antenna nets, one
+unbuffered scan port, the committed hand-off views, and the clock trunk layer rule. Each stands
+in `signoff/pending`. The ECO stage (`make eco`) and the fixes for these misses have landed but
+no signed-off run has used them yet (run r10 did not finish). The table below still gives r06;
+r09's figures are in `runs/r09_designed_tree_routed.rst`.
 
 ## Targets and results
 
