@@ -268,7 +268,7 @@ $(STAMPS)/rcx_tt.sum: FORCE
 
 # The typical corner is extracted for the hand-off only, in a session of its own.
 $(SPEF_TT): $(STAMPS)/rcx_tt.sum $(FLOW_DIR)/6_final.odb
-	CORNER=tt RCX_RULES=$(RCX_NOM) SPEF=$@ $(OPENROAD) -log $(LOGS)/7_0_rcx_tt.log flow/finish_rcx.tcl
+	RCX_STAGE=6_final CORNER=tt RCX_RULES=$(RCX_NOM) SPEF=$@ $(OPENROAD) -log $(LOGS)/7_0_rcx_tt.log flow/finish_rcx.tcl
 
 $(SPEF_SS) $(SPEF_FF): $(FLOW_DIR)/6_final.odb ;
 
