@@ -133,7 +133,7 @@ route: $(FLOW_DIR)/4_route.odb $(REPORTS)/4_route_layers.rpt
 eco: $(FLOW_DIR)/5_eco.odb $(REPORTS)/5_eco_clean.rpt
 finish: $(FLOW_DIR)/6_final.gds $(REPORTS)/6_final_func_timing.rpt $(REPORTS)/6_final_shift_timing.rpt
 
-BACK_END_SCRIPTS := flow/corners.tcl flow/read_sdc.tcl flow/setup.tcl flow/reports.tcl \
+BACK_END_SCRIPTS := flow/corners.tcl flow/read_sdc.tcl flow/setup.tcl flow/padding.tcl flow/reports.tcl \
   flow/finish_timing.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 
 # Timing of one stage in one mode, both corners: STAGE, MODE, SDC, PARASITICS.
@@ -156,11 +156,11 @@ $(FLOW_DIR)/3_cts.odb: $(STAMPS)/cts.sum $(FLOW_DIR)/2_place.odb
 	$(call mode_timing,3_cts,shift,$(SHIFT_SDC_FILE),placement)
 
 GRT_SETTINGS := $(CTS_SETTINGS) GRT_ADJUSTMENT GRT_CONGESTION_ITERATIONS GRT_SETUP_FLOOR GRT_HOLD_FLOOR \
-  ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
+  ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN REPAIR_MAX_WIRE
 ROUTE_SETTINGS := $(GRT_SETTINGS) DRT_END_ITERATION EDGE_FENCE_WIDTH EDGE_FENCE_GAP FILL_CELLS
 
 $(STAMPS)/grt.sum: FORCE
-	$(call stamp,flow/route.tcl flow/cts_bands.tcl $(BACK_END_SCRIPTS),$(GRT_SETTINGS))
+	$(call stamp,flow/route.tcl flow/cts_bands.tcl flow/clock_balance.tcl $(BACK_END_SCRIPTS),$(GRT_SETTINGS))
 
 $(STAMPS)/route.sum: FORCE
 	$(call stamp,flow/route_detail.tcl flow/route_fences.tcl $(BACK_END_SCRIPTS),$(ROUTE_SETTINGS))
@@ -188,10 +188,11 @@ $(REPORTS)/4_route_layers.rpt: flow/route_check.py $(FLOW_DIR)/4_route.odb
 # route in a fresh session (flow/eco_route.sh). The database is written even
 # with violations left, and the check rule then fails on them, which stops
 # the finish.
-ECO_SETTINGS := $(ROUTE_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS RCX_MAX RCX_MIN ECO_ROUTE_TRIES
+ECO_SETTINGS := $(ROUTE_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS RCX_MAX RCX_MIN ECO_ROUTE_TRIES \
+  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CLOCK_SLEW ECO_ANTENNA_ROUNDS
 
 $(STAMPS)/eco.sum: FORCE
-	$(call stamp,flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_wires.py flow/route_fences.tcl flow/finish_rcx.tcl \
+	$(call stamp,flow/eco.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_wires.py flow/route_fences.tcl flow/finish_rcx.tcl \
 	  $(BACK_END_SCRIPTS),$(ECO_SETTINGS))
 
 $(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco.sum $(FLOW_DIR)/4_route.odb

@@ -1,3 +1,39 @@
+# CLOCK LOAD SPLIT
+# A driver's loads are split in two halves along the longer side, each behind
+# a largest clock buffer at its centre, so that both drive and wire shrink.
+# The buffers are named PREFIX_N, N counted in the global COUNTER. Returns
+# the number of buffers added.
+proc split_clock_loads {driver prefix counter} {
+  set largest [lindex $::env(CTS_BUFFERS) end]
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
+  set points [lmap load $loads {
+    set box [[[sta::sta_to_db_pin $load] getInst] getBBox]
+    list $load [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }]
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {([llength $points] + 1) / 2}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set added 0
+  foreach part [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+    if {![llength $part]} continue
+    set x 0.0
+    set y 0.0
+    foreach point $part {
+      set x [expr {$x + [lindex $point 1] / double([llength $part]) / $dbu}]
+      set y [expr {$y + [lindex $point 2] / double([llength $part]) / $dbu}]
+    }
+    set name ${prefix}_[incr ::$counter]
+    insert_buffer -buffer_cell $largest -load_pins [lmap point $part { lindex $point 0 }] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    incr added
+  }
+  return $added
+}
+
 # LEAF SLEW
 # The clock pin limit is 150 ps at tt, about 300 ps at ss for these cells.
 # A leaf driver whose worst sink is over CTS_LEAF_SLEW at ss is taken to the
@@ -5,7 +41,6 @@
 # the largest size between it and its sinks.
 proc repair_leaf_slew {{resize 1}} {
   set sizes $::env(CTS_BUFFERS)
-  set largest [lindex $sizes end]
   set worst {}
   foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
     set slew [get_property $pin slew_max]
@@ -28,34 +63,8 @@ proc repair_leaf_slew {{resize 1}} {
       continue
     }
     # Largest buffers, gates, delay cells and, without resize, every driver
-    # keep their master. Their sinks are split in two halves along the
-    # longer side, each behind a largest buffer at its centre, so that both
-    # drive and wire shrink.
-    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
-    set points [lmap load $loads {
-      set box [[[sta::sta_to_db_pin $load] getInst] getBBox]
-      list $load [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    }]
-    set xs [lmap point $points { lindex $point 1 }]
-    set ys [lmap point $points { lindex $point 2 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set points [lsort -integer -index $axis $points]
-    set half [expr {([llength $points] + 1) / 2}]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    foreach part [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
-      if {![llength $part]} continue
-      set x 0.0
-      set y 0.0
-      foreach point $part {
-        set x [expr {$x + [lindex $point 1] / double([llength $part]) / $dbu}]
-        set y [expr {$y + [lindex $point 2] / double([llength $part]) / $dbu}]
-      }
-      set name clkleaf_[incr ::leaf_buffers]
-      insert_buffer -buffer_cell $largest -load_pins [lmap point $part { lindex $point 0 }] \
-        -location [list $x $y] -buffer_name $name -net_name ${name}_net
-      incr buffered
-    }
+    # keep their master; their sinks are split.
+    incr buffered [split_clock_loads $driver clkleaf leaf_buffers]
   }
   # A resized cell may be held FIRM outside a band; it is freed so that the
   # caller's legalization can make room for its new width.
@@ -66,6 +75,34 @@ proc repair_leaf_slew {{resize 1}} {
   puts "leaf slew: [llength $resized] drivers resized, $buffered buffered"
   return [expr {[llength $resized] + $buffered}]
 }
+# ROUTED CLOCK NET SLEW
+# On extracted parasitics a clock net whose detailed route left met3 and met4
+# can be far slower than its estimate: in r10 clktop_clk_sample_7_net12991
+# (four tree buffers and 38 clock gates) ran 1.6 mm on met1 and met2 and
+# reached the gates at 1.04 ns at ss, over the 1.0 ns limit. A clock net
+# with an input pin over LIMIT at ss has its loads split as above.
+proc repair_clock_net_slew {limit} {
+  set worst {}
+  foreach pin [get_pins -hierarchical -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set driver [get_full_name $driver]
+    if {![dict exists $worst $driver] || $slew > [dict get $worst $driver]} {
+      dict set worst $driver $slew
+    }
+  }
+  set added 0
+  dict for {driver slew} $worst {
+    puts [format "clock net slew: %.3f ns at ss behind %s, loads split" $slew $driver]
+    incr added [split_clock_loads $driver clkslew clock_slew_buffers]
+  }
+  return $added
+}
+
 # LEAF BALANCING
 # Registers behind a clock gate arrive later than free ones under the same
 # tap, and the taps' subtrees differ in depth. Every leaf driver whose sinks

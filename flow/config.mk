@@ -94,6 +94,10 @@ export GRT_HOLD_FLOOR := -0.02
 # the square of the length, load with the length
 export REPAIR_SLEW_MARGIN := 21
 export REPAIR_CAP_MARGIN := 11
+# longest wire between buffers in the repair at global route and in the ECO
+# (um): r10's slew misses at ss were nets of 1.1 to 1.7 mm routed on met1
+# and met2
+export REPAIR_MAX_WIRE := 700
 export ANTENNA_DIODE := sky130_fd_sc_hd__diode_2
 export ANTENNA_ITERATIONS := 5
 # 99th percentile of routed over guide length per layer on runs over 100 um
@@ -107,6 +111,15 @@ export EDGE_FENCE_WIDTH := 0.45
 export EDGE_FENCE_GAP := 0.5
 # ECO: route sessions, each after a net without pin access lost its wire
 export ECO_ROUTE_TRIES := 4
+# ECO: slew and load repair margins on extracted parasitics (percent below
+# the limit; r10 had nets at 0.95 to 1.0 ns of the 1.0 ns limit that the
+# ECO's new wires pushed over), the routed clock net slew at ss above which
+# a clock net's loads are split (ns), and the antenna rounds (one left 3
+# nets in r10)
+export ECO_SLEW_MARGIN := 10
+export ECO_CAP_MARGIN := 10
+export ECO_CLOCK_SLEW := 0.75
+export ECO_ANTENNA_ROUNDS := 3
 export FILL_CELLS    := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 # FINISH AND HAND-OFF

@@ -48,9 +48,19 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
 }
 remove_fillers
 global_route -start_incremental
+# Clock nets are not repaired by repair_design. One whose routed slew is
+# over ECO_CLOCK_SLEW at ss has its loads split behind two clock buffers.
+source $flow/clock_balance.tcl
+set ::clock_slew_buffers 0
+set clock_split [repair_clock_net_slew $::env(ECO_CLOCK_SLEW)]
 # Routed nets into the SRAM inputs and from its outputs come out longer than
-# their global routes: slew and capacitance are repaired first.
-repair_design
+# their global routes, and long nets that the router laid on met1 and met2
+# (r10: 1.66 mm from bank 0's dout1[11] driver, 1.15 ns at ss) are slower than
+# their estimate, which repair_design uses to size its fix. Slew and
+# capacitance are repaired with a margin, and every wire over REPAIR_MAX_WIRE
+# is buffered whatever its estimate.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
+  -max_wire_length $::env(REPAIR_MAX_WIRE)
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -62,7 +72,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # drove 0.14 pF of routed wire at 2.5 ns slew. One more repair_design on
 # placement estimates, which cover every net, upsizes them.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(REPAIR_MAX_WIRE)
 
 # LEGALIZATION
 # Cells that kept their master are locked, so only new and resized cells move.
@@ -104,6 +114,7 @@ close $handle
 set handle [open $reports/5_eco_repair.rpt w]
 puts $handle [format "before repair, extracted 4_route: setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$before]
 puts $handle [format "after repair, placement estimates: setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$after]
+puts $handle "clock buffers added where a routed clock net was over $::env(ECO_CLOCK_SLEW) ns at ss: $clock_split"
 puts $handle "nets routed again: [llength $rerouted]"
 close $handle
 write_db $::env(FLOW_DIR)/5_1_eco_repair.odb

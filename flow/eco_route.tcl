@@ -3,6 +3,7 @@ set_thread_count $::env(THREADS)
 read_db $::env(FLOW_DIR)/5_1_eco_repair.odb
 source $::env(RC_TCL)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+source $flow/padding.tcl
 foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -83,13 +84,15 @@ proc route_or_retry {args} {
 set violations [route_or_retry {*}$route_args]
 
 # ANTENNAS
-# One round of diodes, as in the routed stage, routed in this session after
-# a clean return of the router.
+# Up to ECO_ANTENNA_ROUNDS rounds of diodes, each routed in this session
+# after a clean return of the router: one round left 3 of 19 nets in r10.
 set antennas [check_antennas -report_file $reports/5_eco_antenna.rpt]
-if {$antennas} {
-  puts "eco antenna round: $antennas nets"
+for {set round 1} {$antennas && $round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+  puts "eco antenna round $round: $antennas nets"
+  set before [instance_names]
   repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_MARGIN)
+  legalize_new_cells $before
   set violations [route_or_retry {*}$route_args]
   set antennas [check_antennas -report_file $reports/5_eco_antenna.rpt]
 }

@@ -83,10 +83,13 @@ source $flow/read_sdc.tcl
 # Slew and timing are repaired against the routed estimate; each round is
 # legalized and its moved nets routed again. Slew and load are repaired
 # with a margin, because the detailed routes of r06 came out up to 12%
-# longer than their guides.
+# longer than their guides. Wires over REPAIR_MAX_WIRE are buffered whatever
+# their estimate: the global router lays many long nets on met1 and met2, and
+# in r10 such nets of 1.1 to 1.7 mm reached 1.15 ns at ss once routed.
 utl::teeStringBegin
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
+  -max_wire_length $::env(REPAIR_MAX_WIRE)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -130,7 +133,8 @@ foreach inst $held {
 # one net), and in r06 that load took 247 diode pins past the slew limit.
 # Slew is repaired once more with the diodes in place.
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
+  -max_wire_length $::env(REPAIR_MAX_WIRE)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

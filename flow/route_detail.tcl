@@ -41,8 +41,10 @@ for {set round 1} {$round <= 1} {incr round} {
   set antennas [check_antennas -report_file $reports/4_route_antenna.rpt]
   if {!$antennas} break
   puts "antenna round $round: $antennas nets"
+  set before [instance_names]
   repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_MARGIN)
+  legalize_new_cells $before
   utl::teeStringBegin
   detailed_route {*}$route_args
   set violations [route_violations [utl::teeStringEnd]]
