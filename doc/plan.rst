@@ -292,11 +292,13 @@ Every level of the H-tree from the root to a tap has the same wire length and th
 number of buffers, so the taps are balanced by construction. The local trees differ in depth
 with their register count, and the SRAM branch is shorter, so each leaf driver whose
 registers arrive early gets delay cells (``clkdlybuf4s25_1``, whose ss to ff ratio matches the
-tree's) and a trim buffer ahead of it, up to the 95th percentile of the arrivals at ss. This
+tree's) and a trim buffer ahead of it, up to the 99th percentile of the arrivals at ss. This
 is done on placement estimates at the clock tree and again on global-route parasitics before
 detailed routing. Clock wires are estimated with the mean resistance and capacitance of met3
 and met4, the layers that the trunk nets are given. A leaf driver whose worst clock pin is
-over 0.25 ns at ss (150 ps at tt with margin) is resized or split in two.
+over 0.20 ns at ss (150 ps at tt with margin) is resized or split in two. On the routed
+database the ECO splits any clock net whose extracted slew at ss is over 0.75 ns, since the
+router can leave met3 and met4 on long nets with many loads.
 
 Every buffer of the designed top stands outside the met4 bands, and every other cell on a
 trunk net is moved out of them, so that trunk nets can step vertically on met4 at either end.

@@ -256,7 +256,10 @@ diodes inserted and the violations that the router counted in each pass.
 Slew and load are repaired with the margins `REPAIR_SLEW_MARGIN` and `REPAIR_CAP_MARGIN`
 (percent of the limit), and antennas with `ANTENNA_MARGIN`, which the detailed route's antenna
 round uses too. They follow from the detailed routes of r06 against their guides, as derived in
-the run record "r08: SRAM pin nets".
+the run record "r08: SRAM pin nets". Every wire longer than `REPAIR_MAX_WIRE` (700 um) between
+buffers is buffered whatever its estimate. The global router lays many long nets on met1 and
+met2, whose resistance the estimate does not see, and in r10 such nets of 1.1 to 1.7 mm reached
+1.15 ns at ss once routed.
 
 `route_detail.tcl` puts a temporary met4 blockage outside each long side of every SRAM, open
 0.5 um either side of each connected pin, so that the router enters those
@@ -281,9 +284,14 @@ reads. It runs as a sequence of sessions:
 
 ### Repair
 
-`eco.tcl` reads the ss SPEF (max RC) and the ff SPEF (min RC) and runs `repair_design` for slew
-and capacitance, setup repair, and hold repair with `HOLD_MARGIN` in functional mode and again
-with `scan_en` and `test_mode` free, so that the shift paths are repaired too. The nets that
+`eco.tcl` reads the ss SPEF (max RC) and the ff SPEF (min RC). Clock nets come first, since
+`repair_design` leaves them alone: a clock net with an input pin over `ECO_CLOCK_SLEW` (0.75 ns)
+at ss has its loads split in two halves behind largest clock buffers (`repair_clock_net_slew` in
+`clock_balance.tcl`). In r10 one such net ran 1.6 mm on met1 and met2 and reached its 38 clock
+gates at 1.04 ns. Then `repair_design` runs for slew and capacitance with the margins
+`ECO_SLEW_MARGIN` and `ECO_CAP_MARGIN` (10%) and `REPAIR_MAX_WIRE`, followed by setup repair, and
+hold repair with `HOLD_MARGIN` in functional mode and again with `scan_en` and `test_mode` free,
+so that the shift paths are repaired too. The nets that
 these steps create have no parasitics in that session (EST-0027), so their new drivers are
 sized for no wire. A last `repair_design` on placement estimates, which cover every net, upsizes
 them. The slack that the session prints after the repair rests on those estimates, and the
@@ -309,9 +317,11 @@ nothing. It records the net in `reports/5_eco_dropped.txt` and exits with code 3
 session drops the wires of the recorded nets before routing. After `ECO_ROUTE_TRIES` (4)
 sessions the stage stops with FLW-0084.
 
-After a clean return, `check_antennas` runs. On any antenna net one round of `repair_antennas`
-and detailed routing follows in the same session, as in the route stage, since a second route
-after a clean one stays incremental. Fill is placed and `5_eco.odb` is written even with
+After a clean return, `check_antennas` runs. On any antenna net up to `ECO_ANTENNA_ROUNDS` (3)
+rounds of `repair_antennas` and detailed routing follow in the same session, since a second
+route after a clean one stays incremental. The diodes of each round, here and in the route
+stage, are legalized with every other cell locked (`legalize_new_cells` in `padding.tcl`), so
+that they keep the padding of their neighbours; `repair_antennas` places them without it. Fill is placed and `5_eco.odb` is written even with
 violations left, so that they can be inspected and timed.
 
 ### Report and check
