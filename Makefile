@@ -192,7 +192,7 @@ ECO_SETTINGS := $(ROUTE_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS RCX_MAX RCX_MIN ECO
   ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CLOCK_SLEW ECO_ANTENNA_ROUNDS
 
 $(STAMPS)/eco.sum: FORCE
-	$(call stamp,flow/eco.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_wires.py flow/route_fences.tcl flow/finish_rcx.tcl \
+	$(call stamp,flow/eco.tcl flow/clock_balance.tcl flow/eco_guides.py flow/eco_route.tcl flow/eco_route.sh flow/eco_wires.py flow/route_fences.tcl flow/finish_rcx.tcl \
 	  $(BACK_END_SCRIPTS),$(ECO_SETTINGS))
 
 $(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco.sum $(FLOW_DIR)/4_route.odb
@@ -201,6 +201,8 @@ $(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco.sum $(FLOW_DIR)/4_route.odb
 	RCX_STAGE=4_route CORNER=ff RCX_RULES=$(RCX_MIN) SPEF=$(FLOW_DIR)/4_route_ff.spef \
 	  $(OPENROAD) -log $(LOGS)/5_2_rcx_ff.log flow/finish_rcx.tcl
 	$(OPENROAD) -log $(LOGS)/5_3_eco_repair.log flow/eco.tcl
+	$(OPENROAD_PY) flow/eco_guides.py --before $(FLOW_DIR)/4_route.odb --db $(FLOW_DIR)/5_1_eco_repair.odb \
+	  --touched $(REPORTS)/5_eco_nets.txt --report $(REPORTS)/5_eco_guides.rpt
 	flow/eco_route.sh
 
 $(REPORTS)/5_eco_clean.rpt: flow/eco_check.sh $(FLOW_DIR)/5_eco.odb

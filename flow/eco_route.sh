@@ -30,7 +30,7 @@ openroad -python -no_init -no_splash "$flow/eco_wires.py" --before "$FLOW_DIR/4_
   --after "$FLOW_DIR/5_eco.odb" --touched "$reports/5_eco_nets.txt" "$reports/5_eco_dropped.txt" \
   --report "$reports/5_eco_wires.rpt"
 {
-  cat "$reports/5_eco_repair.rpt" "$reports/5_eco_route.rpt"
+  cat "$reports/5_eco_repair.rpt" "$reports/5_eco_guides.rpt" "$reports/5_eco_route.rpt"
   echo "nets whose wire was dropped after DRT-1231: $(wc -l < "$reports/5_eco_dropped.txt")"
   sed 's/^/  /' "$reports/5_eco_dropped.txt"
   cat "$reports/5_eco_wires.rpt" "$reports/5_eco_sessions.txt"

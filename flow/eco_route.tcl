@@ -12,22 +12,21 @@ set block [ord::get_db_block]
 
 # DROPPED NETS
 # Nets on which an earlier session stopped with DRT-1231 lose their wire
-# here and get a global route, so that they are routed from scratch.
+# here, so that they are routed from scratch along their guides. A global
+# route in this session would give every net new guides (see eco_guides.py).
 set handle [open $reports/5_eco_dropped.txt]
 set dropped [split [string trim [read $handle]] \n]
 close $handle
-if {[llength $dropped]} {
-  global_route -start_incremental
-  foreach line $dropped {
-    set net [$block findNet [lindex $line 0]]
-    if {$net eq "NULL"} {
-      utl::error FLW 85 "net [lindex $line 0] of 5_eco_dropped.txt is not in the design"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+foreach line $dropped {
+  set net [$block findNet [lindex $line 0]]
+  if {$net eq "NULL"} {
+    utl::error FLW 85 "net [lindex $line 0] of 5_eco_dropped.txt is not in the design"
   }
-  global_route -end_incremental -allow_congestion
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+if {[llength $dropped]} {
   puts "eco: [llength $dropped] nets without pin access routed from scratch"
 }
 
