@@ -6,9 +6,9 @@ channel processor. The ports, registers and timing are specified in the interfac
 This page covers what the chip needs to place, connect, power and clock the block, and how
 software brings it up.
 
-Every measured figure on this page comes from run r06 and stands in the table under
-`Figures of run r06`_. The other sections refer to that table. Figures will be replaced by
-those of the release run, and r06 is not signed off (Nerine-CCS, Status).
+Every measured figure on this page comes from run r12 and stands in the table under
+`Measured figures`_. The other sections refer to that table. Run r12 is not signed off
+(Nerine-CCS, Status), and its figures will be replaced by those of the release run.
 
 Views
 -----
@@ -239,10 +239,10 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the
 written by the flow to ``build/flow/reports/scan_chains.rpt``. The SRAM chip selects are held
 inactive while ``scan_en`` is high.
 
-Figures of run r06
-------------------
+Measured figures
+----------------
 
-From the sign-off run of r06 (``build/signoff/full/report.json``) unless noted. Clock latency
+From the sign-off run of r12 (``build/signoff/full/report.json``) unless noted. Clock latency
 and skew are in ``func`` mode.
 
 .. list-table::
@@ -265,25 +265,25 @@ and skew are in ``func`` mode.
      - 53 VPWR, 53 VGND
      - ``build/handoff/nerine_ccs.lef``
    * - Static IR drop, worst rail
-     - 1.26 mV, 0.070% of 1.8 V (VGND)
-     - 2.3% of the 3% budget; estimate, SRAMs at 4 mW
+     - 1.28 mV, 0.071% of 1.8 V (VGND)
+     - 2.4% of the 3% budget; estimate, SRAMs at 4 mW
    * - Clock latency ``clk_sample``, ss / tt / ff
-     - 6.248 / 3.477 / 2.306 ns
+     - 5.773 / 3.187 / 2.082 ns
      - mean at 336 port registers
    * - Clock latency ``clk_fabric``, ss / tt / ff
-     - 4.196 / 2.336 / 1.534 ns
+     - 3.564 / 1.983 / 1.291 ns
      - mean at 545 port registers
    * - Port skew ``clk_sample``, ss / tt / ff
-     - 1.006 / 0.546 / 0.334 ns
-     - limit 0.5 ns, missed at ss and tt
+     - 0.365 / 0.179 / 0.102 ns
+     - limit 0.5 ns
    * - Port skew ``clk_fabric``, ss / tt / ff
-     - 0.904 / 0.499 / 0.316 ns
-     - limit 0.75 ns, missed at ss
+     - 0.440 / 0.258 / 0.162 ns
+     - limit 0.75 ns
    * - Power on the sustained workload
-     - 120.9 mW
+     - 123.3 mW
      - tt, ``func``, 226 us of the bench's workload run; estimate, SRAMs from their Liberty and 4 mW
    * - of which SRAMs / clock network / leakage
-     - 67.7 / 12.9 / 0.14 mW
+     - 67.6 / 15.6 / 0.14 mW
      - estimate for the SRAMs
 
 What the views do not model

@@ -95,3 +95,16 @@ guides beside the new ones, so that the router can take the old way where it is 
 and every other net keeps the guides that its wire was routed along. The dropped-net retry
 after DRT-1231 no longer runs a global route, so that no guide changes there; the net is routed
 from scratch along its own guides.
+
+Trial of the fix on r12's routed database
+-----------------------------------------
+
+The ECO stage of commit 557f8d2 was run on r12's ``4_route.odb`` and its extraction in a
+checkout of its own, on 6 threads, followed by the finish and
+``signoff run --only electrical,antenna,clocks,slack,placement``. The repair was the same as in
+r12 (272 nets to route again); ``eco_guides.py`` gave 126 of them their old guides beside the
+new ones and found no untouched net with changed guides. The first route session stopped on
+the same DRT-1231, the second routed clean in 3,077 s with two antenna rounds (19, then 2
+nets, then 0). Slack, clocks, antennas and placement passed and the capacitance rows passed.
+Slew still failed on 25 pins at ss, worst ``_31590_/A2`` 1.242 ns (98 pins and 2.494 ns in
+r12), on nets of the ECO in the same area.

@@ -121,6 +121,39 @@ detailed router's own count.
      - 0 (router checker), 0 DRC
      - 39,301
      - 45.37%
+   * - r10
+     - d1ac1f5 (route rerun on 12 threads, hand-off after 23cc09d's fix)
+     - GDS and sign-off (SIGNOFF FAIL)
+     - +0.186 (``req_data[8]`` to ``req_ready``)
+     - +0.957 (output to ``ahb_hrdata``)
+     - 0.000
+     - +0.050
+     - 0
+     - 0 (router checker), 0 DRC
+     - 40,067
+     - 45.49%
+   * - r11
+     - 23cc09d, 7 threads
+     - ECO route, stopped (superseded by r12)
+     - +0.613 (routed, extracted, all groups)
+     - not recorded
+     - 0.000
+     - -0.042 (routed, extracted, before the ECO)
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - r12
+     - b874474
+     - GDS and sign-off (SIGNOFF FAIL)
+     - +0.243 (``req_data[8]`` to ``req_ready``)
+     - +0.912 (output to ``ahb_hrdata``)
+     - 0.000
+     - +0.019
+     - 0
+     - 0 (router checker), 0 DRC
+     - 40,027
+     - 45.70%
 
 Records: ``r01_first_placement.rst`` (LANES, outline, the scan output budget),
 ``r03_global_route_at_macro_edges.rst`` (clock tree, overflow at the macro edges),
@@ -129,5 +162,8 @@ whole sign-off run, r04 to r06), ``r06_dfm_table.rst`` (the DFM table of r06, wr
 ``flow/dfm_table.py``), ``r06_eco_stage.rst`` (the ECO stage tried on the routed database of
 r06), ``r07_designed_clock_tree.rst`` (the clock tree built from the floorplan),
 ``r08_sram_pin_nets.rst`` (drivers beside the SRAM pins, repair margins, antennas),
-``r09_designed_tree_routed.rst`` (the first routed and signed-off run of both).
+``r09_designed_tree_routed.rst`` (the first routed and signed-off run of both),
+``r10_eco_stage_routed.rst`` (the ECO stage in a whole run),
+``r12_long_wires_and_eco_margins.rst`` (long wires buffered at global route, the ECO's margins
+and clock net split, the ECO's guides).
 ``signoff.csv`` holds the main figures as written by the sign-off command's ``--record``.

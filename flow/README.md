@@ -279,6 +279,7 @@ reads. It runs as a sequence of sessions:
 |---|---|---|
 | Extraction of `4_route.odb`, one corner a session | `finish_rcx.tcl` | `4_route_ss.spef`, `4_route_ff.spef` |
 | Repair and legalization | `eco.tcl` | `5_1_eco_repair.odb`, `reports/5_eco_repair.rpt`, `reports/5_eco_nets.txt` |
+| Guides of the routed database kept | `eco_guides.py` | `5_1_eco_repair.odb` rewritten, `reports/5_eco_guides.rpt` |
 | Detailed route, antennas and fill, at most `ECO_ROUTE_TRIES` sessions | `eco_route.sh`, `eco_route.tcl` | `5_eco.odb`, `reports/5_eco.rpt` |
 | Check | `eco_check.sh` | `reports/5_eco_clean.rpt` |
 
@@ -302,6 +303,12 @@ only new and resized cells move. A net whose pins, masters, places or orientatio
 loses its wire and gets a global route between `global_route -start_incremental` and
 `-end_incremental`. The list is written to `reports/5_eco_nets.txt`.
 
+That global route saves new guides, and where the area is full they go far round. In r12 the
+net of `place11617`, rerouted because one of its loads changed, went from 275 um to 1,481 um
+along them and reached 2.49 ns of slew. `eco_guides.py` therefore gives every rerouted net its
+old guides beside the new ones, so that the router can take the old way where it is still
+open, and every other net the guides that its wire follows.
+
 ### Route
 
 Each route runs in a fresh session from `5_1_eco_repair.odb`, with the met4 edge fences of the
@@ -314,7 +321,8 @@ repair did not touch. Note that by then it has taken every wire out of the datab
 them back only at its end. A database written after the error holds no wires at all, and a
 second `detailed_route` in the same session reroutes the whole block. So the session writes
 nothing. It records the net in `reports/5_eco_dropped.txt` and exits with code 3, and the next
-session drops the wires of the recorded nets before routing. After `ECO_ROUTE_TRIES` (4)
+session drops the wires of the recorded nets before routing, and routes them from scratch
+along their guides, without a global route that would change the guides of every net. After `ECO_ROUTE_TRIES` (4)
 sessions the stage stops with FLW-0084.
 
 After a clean return, `check_antennas` runs. On any antenna net up to `ECO_ANTENNA_ROUNDS` (3)
@@ -412,7 +420,7 @@ met4 obstruction in a band, a band moved over an SRAM column, a Liberty view who
 is no clock pin, a SPEF cut after a tenth of its nets, and the SRAM's GDS in place of the block.
 It passes only if every read-back fails with its own message.
 
-`make dfm-table RUN=r06` writes the DFM table of the final database into `doc/dfm_table.rst`,
+`make dfm-table RUN=r12` writes the DFM table of the final database into `doc/dfm_table.rst`,
 with the run named in its header. It fails only if a row could not be measured.
 
 ## Sign-off
