@@ -108,3 +108,12 @@ the same DRT-1231, the second routed clean in 3,077 s with two antenna rounds (1
 nets, then 0). Slack, clocks, antennas and placement passed and the capacitance rows passed.
 Slew still failed on 25 pins at ss, worst ``_31590_/A2`` 1.242 ns (98 pins and 2.494 ns in
 r12), on nets of the ECO in the same area.
+
+The nets left over the limit in the trial lie in the same place, the north band over the
+projection array (about x 1,460 to 1,730 um, y 1,440 to 1,590 um), where global route was
+congested in r03. Some are nets that the ECO changed, whose drivers it upsized
+(``_31590_`` ``a22oi_2`` to ``a22oi_4``, whose net went from 184 um to 512 um); others it did not
+touch, but the router ripped them up beside the new cells and laid them longer
+(``staging_weights[392]``, ``sdfrtp_1``, 98 um before and 452 um after, 189 um of it on met4).
+The next fix lies in that area's density or in a second repair on the ECO's own extraction,
+and neither has been tried.
