@@ -122,7 +122,9 @@ specification, and the test or run that covers it. Bench runs are named by their
      - A designed top from the floorplan (trunk repeaters, H-tree to taps, gates above the
        taps), leaves of drive 8 and up with a slew limit at ss, and balancing again on
        global-route parasitics (Clock tree in the plan).
-     - Runs r07 and r09 (``runs/r07_designed_clock_tree.rst``), the sign-off clocks check
+     - Runs r07 to r12 (``runs/r07_designed_clock_tree.rst``), the sign-off clocks check, which
+       passes from r10 on (r12: port registers within 0.365 ns of the ``clk_sample`` mean at
+       ss, clock pin slew 126.8 ps at tt)
    * - DR14
      - The plan drove the SRAM inputs straight from the spine, 700 um or more away, and read
        ``dout1`` straight into the read registers. In r06, 592 pins were over the 1.0 ns slew
@@ -131,7 +133,9 @@ specification, and the test or run that covers it. Bench runs are named by their
      - high
      - A buffer beside every SRAM input and ahead of every ``dout1`` load, placed by script just
        outside the macro-edge blockage, and slew repair with a margin from the r06 detours.
-     - Run r08 (``runs/r08_sram_pin_nets.rst``), the sign-off electrical check
+     - Run r08 (``runs/r08_sram_pin_nets.rst``), the sign-off electrical check. The SRAM pins
+       are off its list from r12 on; its remaining misses lie on ECO-routed nets in the north
+       band (``runs/r12_long_wires_and_eco_margins.rst``)
 
 The same round checked these and found them to close: arithmetic widths (24-bit
 coefficients, 17-bit lane sum), same-word merging, one frame in four cycles, the SRAM's
