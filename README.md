@@ -11,10 +11,15 @@ is hardened flat as one level, `nerine_ccs`, with our own Yosys and OpenROAD sta
 
 ![Routed nerine_ccs: eight SRAMs between the reserved met4 bands, logic in the north band and the centre spine](runs/nerine_ccs_routed.png)
 
-**Status: not signed off.** The figures below come from run r12: one
-`SIGNOFF_ARGS=--record make signoff` on 8 threads from an empty build folder, in a clean
-checkout of commit b874474. The sign-off command gave SIGNOFF FAIL with 25 checks passed. Timing, clocks, antennas, DRC, LVS, routing, IR and every logic and function check pass; the electrical check fails on 98 pins over 1.0 ns of slew at ss and 2 over their capacitance limit, all on nets that the ECO routed round a full area, and the committed hand-off views are from the run before. Of the own checks the scan shift simulation, the four-state check and the floorplan check pass, and the DFM table fails its clock trunk row.
-Every miss stands in `signoff/pending` with its figure. Runs are listed in `runs/runs.rst`.
+**Status: not signed off.** The figures below come from run r12: one `SIGNOFF_ARGS=--record
+make signoff` on 8 threads from an empty build folder, in a clean checkout of commit b874474.
+The sign-off command gave SIGNOFF FAIL with 25 checks passed. Timing, clocks, antennas, DRC,
+LVS, routing, IR and every logic and function check pass; the electrical check fails on 98 pins
+over 1.0 ns of slew at ss and 2 over their capacitance limit, all on nets that the ECO routed
+round a full area, and the committed hand-off views are from the run before. Of the own checks
+the scan shift simulation, the four-state check and the floorplan check pass, and the DFM table
+fails its clock trunk row. Every miss stands in `signoff/pending` with its figure. Runs are
+listed in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -64,16 +69,19 @@ Closed:
   wires buffered at global route, antenna repair with legalized diodes, an ECO stage on the
   extracted routed database that routes only what it changes, fill, extraction per corner, GDS,
   hand-off views (`make handoff`) and `make signoff`.
-- On r12: slack in both modes at every corner, clocks (port skew and clock pin slew), antennas, placement, macros, grid, routing, DRC, LVS, power, IR, parasitics, corners, sdc, constrained, exceptions, the scan shift simulation, the four-state check, the floorplan check and nine of the ten DFM rows.
+- On r12: slack in both modes at every corner, clocks (port skew and clock pin slew), antennas,
+  placement, macros, grid, routing, DRC, LVS, power, IR, parasitics, corners, sdc,
+  constrained, exceptions, the scan shift simulation, the four-state check, the floorplan
+  check and nine of the ten DFM rows.
 - Hand-off views read back by the tools an integrator uses; LEF and Liberty committed in
   `handoff/` and compared with the rebuilt ones by the sign-off command.
 - RTL freeze, with the outline, band grid and macro places of r06 fixed (`doc/plan.rst`).
 
 Open:
 
-- Slew and capacitance (electrical): 98 pins over 1.0 ns at ss in r12, worst ``_34254_/B1``
+- Slew and capacitance (electrical): 98 pins over 1.0 ns at ss in r12, worst `_34254_/B1`
   2.494 ns, and 2 pins over their capacitance limit. The ECO's global route sent nets whose
-  loads it changed round the full north band (``place11617``'s net from 275 um to 1,481 um).
+  loads it changed round the full north band (`place11617`'s net from 275 um to 1,481 um).
   The ECO now keeps their old guides beside the new ones; on r12's routed database that left 25
   pins over, worst 1.242 ns (`runs/r12_long_wires_and_eco_margins.rst`).
 - Clock trunks on met3 and met4 (DFM table): 3,063 met1 and met2 segments over 2 um on trunk
@@ -81,7 +89,7 @@ Open:
   chains, local trees). The detailed router has no layer range per net, and a hop between
   neighbours is laid on met1.
 - The committed hand-off views equal those of r12; a run whose layout differs rebuilds them,
-  and the sign-off command's ``rebuilt`` check then fails until they are copied
+  and the sign-off command's `rebuilt` check then fails until they are copied
   (`make handoff-update`).
 - Two mutants survive in the drawn set, and no port shows either. A missing reset on lane 0's
   first valid stage is cleared by the first clock edge inside any legal reset, because its
