@@ -6,8 +6,8 @@ channel processor. The ports, registers and timing are specified in the interfac
 This page covers what the chip needs to place, connect, power and clock the block, and how
 software brings it up.
 
-Every measured figure on this page comes from run r12 and stands in the table under
-`Measured figures`_. The other sections refer to that table. Run r12 is not signed off
+Every measured figure on this page comes from run r13 and stands in the table under
+`Measured figures`_. The other sections refer to that table. Run r13 is not signed off
 (Nerine-CCS, Status), and its figures will be replaced by those of the release run.
 
 Views
@@ -242,7 +242,7 @@ inactive while ``scan_en`` is high.
 Measured figures
 ----------------
 
-From the sign-off run of r12 (``build/signoff/full/report.json``) unless noted. Clock latency
+From the sign-off run of r13 (``build/signoff/full/report.json``) unless noted. Clock latency
 and skew are in ``func`` mode.
 
 .. list-table::
@@ -268,19 +268,19 @@ and skew are in ``func`` mode.
      - 1.28 mV, 0.071% of 1.8 V (VGND)
      - 2.4% of the 3% budget; estimate, SRAMs at 4 mW
    * - Clock latency ``clk_sample``, ss / tt / ff
-     - 5.773 / 3.187 / 2.082 ns
+     - 5.774 / 3.188 / 2.082 ns
      - mean at 336 port registers
    * - Clock latency ``clk_fabric``, ss / tt / ff
-     - 3.564 / 1.983 / 1.291 ns
+     - 3.488 / 1.944 / 1.266 ns
      - mean at 545 port registers
    * - Port skew ``clk_sample``, ss / tt / ff
-     - 0.365 / 0.179 / 0.102 ns
+     - 0.364 / 0.179 / 0.102 ns
      - limit 0.5 ns
    * - Port skew ``clk_fabric``, ss / tt / ff
-     - 0.440 / 0.258 / 0.162 ns
+     - 0.384 / 0.222 / 0.140 ns
      - limit 0.75 ns
    * - Power on the sustained workload
-     - 123.3 mW
+     - 123.2 mW
      - tt, ``func``, 226 us of the bench's workload run; estimate, SRAMs from their Liberty and 4 mW
    * - of which SRAMs / clock network / leakage
      - 67.6 / 15.6 / 0.14 mW

@@ -300,10 +300,10 @@ over 0.20 ns at ss (150 ps at tt with margin) is resized or split in two. On the
 database the ECO splits any clock net whose extracted slew at ss is over 0.75 ns, since the
 router can leave met3 and met4 on long nets with many loads.
 
-In run r12, measured by the sign-off command on extracted parasitics, the port registers sit
-within 0.365 ns of the ``clk_sample`` mean and 0.440 ns of the ``clk_fabric`` mean at ss, the
-worst register clock pin slew at tt is 126.8 ps, the ``clk_sample`` latency at the port
-registers is 5.77 ns at ss, and the command's clock skew figure is 1.02 ns at ss.
+In run r13, measured by the sign-off command on extracted parasitics, the port registers sit
+within 0.364 ns of the ``clk_sample`` mean and 0.384 ns of the ``clk_fabric`` mean at ss, the
+worst register clock pin slew at tt is 126.3 ps, the ``clk_sample`` latency at the port
+registers is 5.77 ns at ss, and the command's clock skew figure is 1.01 ns at ss.
 
 Every buffer of the designed top stands outside the met4 bands, and every other cell on a
 trunk net is moved out of them, so that trunk nets can step vertically on met4 at either end.

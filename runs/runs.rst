@@ -154,6 +154,17 @@ detailed router's own count.
      - 0 (router checker), 0 DRC
      - 40,027
      - 45.70%
+   * - r13
+     - 557f8d2
+     - GDS and sign-off (SIGNOFF FAIL)
+     - +0.232 (``req_data[8]`` to ``req_ready``)
+     - +0.825 (output to ``ahb_hrdata``)
+     - 0.000
+     - +0.042
+     - 0
+     - 0 (router checker), 0 DRC
+     - 40,020
+     - 45.70%
 
 Records: ``r01_first_placement.rst`` (LANES, outline, the scan output budget),
 ``r03_global_route_at_macro_edges.rst`` (clock tree, overflow at the macro edges),
@@ -165,5 +176,6 @@ r06), ``r07_designed_clock_tree.rst`` (the clock tree built from the floorplan),
 ``r09_designed_tree_routed.rst`` (the first routed and signed-off run of both),
 ``r10_eco_stage_routed.rst`` (the ECO stage in a whole run),
 ``r12_long_wires_and_eco_margins.rst`` (long wires buffered at global route, the ECO's margins
-and clock net split, the ECO's guides).
+and clock net split, the ECO's guides), ``r13_eco_guides.rst`` (the ECO with the routed guides
+kept, in a whole run).
 ``signoff.csv`` holds the main figures as written by the sign-off command's ``--record``.

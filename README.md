@@ -11,15 +11,16 @@ is hardened flat as one level, `nerine_ccs`, with our own Yosys and OpenROAD sta
 
 ![Routed nerine_ccs: eight SRAMs between the reserved met4 bands, logic in the north band and the centre spine](runs/nerine_ccs_routed.png)
 
-**Status: not signed off.** The figures below come from run r12: one `SIGNOFF_ARGS=--record
-make signoff` on 8 threads from an empty build folder, in a clean checkout of commit b874474.
-The sign-off command gave SIGNOFF FAIL with 25 checks passed. Timing, clocks, antennas, DRC,
-LVS, routing, IR and every logic and function check pass; the electrical check fails on 98 pins
-over 1.0 ns of slew at ss and 2 over their capacitance limit, all on nets that the ECO routed
-round a full area, and the committed hand-off views are from the run before. Of the own checks
-the scan shift simulation, the four-state check and the floorplan check pass, and the DFM table
-fails its clock trunk row. Every miss stands in `signoff/pending` with its figure. Runs are
-listed in `runs/runs.rst`.
+**Status: not signed off.** The figures below come from run r13: one `SIGNOFF_ARGS=--record
+make signoff` on 8 threads from an empty build folder, in a clean checkout of commit 557f8d2.
+The sign-off command gave SIGNOFF FAIL with 27 checks passed. Timing, clocks, antennas, DRC,
+LVS, routing, IR and every logic and function check pass. The electrical check fails on 25 pins
+over 1.0 ns of slew at ss, all on nets in the north band over the projection array that the ECO
+changed or that the router laid longer beside the ECO's cells, and the `rebuilt` check found
+the committed Liberty views (from r12) differing from r13's, which are committed now. Of the
+own checks the scan shift simulation, the four-state check and the floorplan check pass, and
+the DFM table fails its clock trunk row. Every miss stands in `signoff/pending` with its
+figure. Runs are listed in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -27,31 +28,31 @@ The SRAM has only a typical view, so SRAM paths are estimates, and its power is 
 macro of the specification, so power and IR drop are estimates. Figures are from the sign-off
 command unless a script is named.
 
-| Target | Specification | Measured (run r12) | Met |
+| Target | Specification | Measured (run r13) | Met |
 |---|---|---|---|
-| Sample clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 375 ps | setup WNS +0.243 ns (`req_data[8]` to `req_ready`) | yes |
-| Fabric clock | 40 MHz, 750 ps | setup WNS +0.912 ns (`u_config.data_addr[3]` to `ahb_hrdata[12]`) | yes |
-| Hold | ff, 50 ps uncertainty | WNS +0.019 ns (`clk_fabric`), +0.048 ns (`clk_sample`), func and shift | yes |
+| Sample clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 375 ps | setup WNS +0.232 ns (`req_data[8]` to `req_ready`) | yes |
+| Fabric clock | 40 MHz, 750 ps | setup WNS +0.825 ns (`u_config.data_addr[3]` to `ahb_hrdata[12]`) | yes |
+| Hold | ff, 50 ps uncertainty | WNS +0.042 ns (`clk_fabric`), +0.049 ns (`clk_sample`), func and shift | yes |
 | Scan shift | 20 MHz, eight chains | setup +7.03 ns at ss, hold as above; shift simulation through all 8 chains passes | yes |
-| Clock tree | clock pin slew 150 ps at tt; port registers within 0.5 ns (`clk_sample`) and 0.75 ns (`clk_fabric`) of the mean | clock pin slew 126.8 ps; port skew at ss / tt / ff 0.365 / 0.179 / 0.102 ns (`clk_sample`), 0.440 / 0.258 / 0.162 ns (`clk_fabric`) | yes |
-| Slew and capacitance | Liberty and 1.0 ns | 98 pins over 1.0 ns at ss (worst `_34254_/B1` 2.494 ns), 2 over capacitance | no |
+| Clock tree | clock pin slew 150 ps at tt; port registers within 0.5 ns (`clk_sample`) and 0.75 ns (`clk_fabric`) of the mean | clock pin slew 126.3 ps; port skew at ss / tt / ff 0.364 / 0.179 / 0.102 ns (`clk_sample`), 0.384 / 0.222 / 0.140 ns (`clk_fabric`) | yes |
+| Slew and capacitance | Liberty and 1.0 ns | 25 pins over 1.0 ns at ss (worst `_31590_/A2` 1.242 ns); capacitance passes | no |
 | Antennas | none | 0 nets | yes |
 | Readback latency | at most 9 cycles | 8 cycles | yes |
 | Lane rate | 1,000 per mille | 1,000 | yes |
 | Capture rate | 250 frames per 1,000 cycles | 250 | yes |
-| Planned size | about 36,000 placed cells | 30,762 cells synthesized, 40,027 placed without taps and fill | yes |
+| Planned size | about 36,000 placed cells | 30,762 cells synthesized, 40,020 placed without taps and fill | yes |
 | Outline | 2:1, long edge north, 45% | die 3,459.84 x 1,729.92 um, 45.70% | yes |
 | Reserved met4 bands | a quarter of the tracks | 25.05%, no block met4 shape inside (`flow/dfm_table.py`) | yes |
 | Signal routing met1 to met4, met5 power only |  | 0 um on met5 (`flow/dfm_table.py`) | yes |
-| Clock trunks on met3 and met4 | every net above the leaf buffers | 3,063 met1 and met2 segments over 2 um on trunk nets (`flow/dfm_table.py`) | no |
+| Clock trunks on met3 and met4 | every net above the leaf buffers | 3,048 met1 and met2 segments over 2 um on trunk nets (`flow/dfm_table.py`) | no |
 | Padding | one site beside cells with 5 or more signal pins | 0 misses (`flow/dfm_table.py`) | yes |
-| Static IR drop | 3% per rail, 4 mW per SRAM | 0.071% on VGND, 0.064% on VPWR (estimate); power 123.3 mW (estimate) | yes |
+| Static IR drop | 3% per rail, 4 mW per SRAM | 0.071% on VGND, 0.064% on VPWR (estimate); power 123.2 mW (estimate) | yes |
 | DRC, LVS, routing | none | 0 DRC (SRAM inside not checked, density not checked), LVS clean, router checker clean | yes |
 | Coverage | 90% lines and branches | 100% lines, 99.1% branches | yes |
 | Mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | yes |
 
 The DFM table with the script that applies each rule is `doc/dfm_table.rst`, written by
-`flow/dfm_table.py` from run r12 (`make dfm-table RUN=r12`). The integration notes hold what
+`flow/dfm_table.py` from run r13 (`make dfm-table RUN=r13`). The integration notes hold what
 the chip team needs to place four copies.
 
 ## What is closed and what is open
@@ -69,28 +70,29 @@ Closed:
   wires buffered at global route, antenna repair with legalized diodes, an ECO stage on the
   extracted routed database that routes only what it changes, fill, extraction per corner, GDS,
   hand-off views (`make handoff`) and `make signoff`.
-- On r12: slack in both modes at every corner, clocks (port skew and clock pin slew), antennas,
-  placement, macros, grid, routing, DRC, LVS, power, IR, parasitics, corners, sdc,
-  constrained, exceptions, the scan shift simulation, the four-state check, the floorplan
-  check and nine of the ten DFM rows.
+- On r13: slack in both modes at every corner, clocks (port skew and clock pin slew), antennas,
+  capacitance, placement, macros, grid, routing, DRC, LVS, power, IR, parasitics, corners,
+  sdc, constrained, exceptions, goals, the scan shift simulation, the four-state check, the
+  floorplan check and nine of the ten DFM rows.
 - Hand-off views read back by the tools an integrator uses; LEF and Liberty committed in
   `handoff/` and compared with the rebuilt ones by the sign-off command.
 - RTL freeze, with the outline, band grid and macro places of r06 fixed (`doc/plan.rst`).
 
 Open:
 
-- Slew and capacitance (electrical): 98 pins over 1.0 ns at ss in r12, worst `_34254_/B1`
-  2.494 ns, and 2 pins over their capacitance limit. The ECO's global route sent nets whose
-  loads it changed round the full north band (`place11617`'s net from 275 um to 1,481 um).
-  The ECO now keeps their old guides beside the new ones; on r12's routed database that left 25
-  pins over, worst 1.242 ns (`runs/r12_long_wires_and_eco_margins.rst`).
-- Clock trunks on met3 and met4 (DFM table): 3,063 met1 and met2 segments over 2 um on trunk
+- Slew (electrical): 25 pins over 1.0 ns at ss in r13, worst `_31590_/A2` 1.242 ns (98 pins
+  and 2.494 ns in r12, before the ECO kept its guides). They lie in the north band over the
+  projection array, on nets whose drivers the ECO upsized or that the router ripped up and
+  laid longer beside the ECO's cells (`staging_weights[392]`: 98 um before the ECO, 452 um
+  after). A lower density there, or a second repair on the ECO's own extraction, has not been
+  tried (`runs/r13_eco_guides.rst`).
+- Clock trunks on met3 and met4 (DFM table): 3,048 met1 and met2 segments over 2 um on trunk
   nets, most of them hops of 2 to 10 um between cells that stand side by side (delay cell
   chains, local trees). The detailed router has no layer range per net, and a hop between
   neighbours is laid on met1.
-- The committed hand-off views equal those of r12; a run whose layout differs rebuilds them,
-  and the sign-off command's `rebuilt` check then fails until they are copied
-  (`make handoff-update`).
+- The committed LEF and Liberty views and `runs/signoff.csv` are r13's. r13 itself was built
+  at a commit that held r12's, so its `rebuilt` check failed on the Liberty views; a run of
+  the current commit has not been made to show them equal.
 - Two mutants survive in the drawn set, and no port shows either. A missing reset on lane 0's
   first valid stage is cleared by the first clock edge inside any legal reset, because its
   input comes from registers held by that reset. A constant bit of lane 2's crossbar select
@@ -125,7 +127,8 @@ floorplan and global placement with the flow's CI checks (`make ci-flow`), and
 
 One `make signoff` took 115 minutes on 8 threads in r12: 12 from synthesis to global route, 57
 of detailed routing with its antenna round, 24 for the extraction and the ECO, 5 for the finish
-and the hand-off views and 17 for the sign-off command and the own checks. Stages rerun when
+and the hand-off views and 17 for the sign-off command and the own checks. r13 took 131
+minutes, sharing the machine with other jobs during its detailed route. Stages rerun when
 the content of their inputs changes. `build/` may be a link to a cache folder.
 
 The RTL is frozen: an RTL change now needs a reason from a report, a review or a failing test,
