@@ -70,3 +70,8 @@ abstract was equal). r13's views and its ``runs/signoff.csv`` are committed afte
 electrical misses and their place are described at the end of the r12 record; the scan shift
 simulation, the four-state check and the floorplan check passed, and the DFM table failed its
 clock trunk row only.
+
+After the views and the record were committed (59da79e), ``signoff run --only
+rebuilt,record,electrical,antenna,clocks,slack`` on r13's build folder gave SIGNOFF PARTIAL:
+rebuilt, record, antenna, clocks and slack passed, and electrical was open on its pending row.
+This was a partial run on r13's database, not a whole run of that commit.

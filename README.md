@@ -91,8 +91,10 @@ Open:
   chains, local trees). The detailed router has no layer range per net, and a hop between
   neighbours is laid on met1.
 - The committed LEF and Liberty views and `runs/signoff.csv` are r13's. r13 itself was built
-  at a commit that held r12's, so its `rebuilt` check failed on the Liberty views; a run of
-  the current commit has not been made to show them equal.
+  at a commit that held r12's, so its `rebuilt` check failed on the Liberty views. On r13's
+  database, `signoff run --only rebuilt,record,electrical,antenna,clocks,slack` at 59da79e
+  passed `rebuilt` and `record` and left only the pending slew row open; a whole run of one
+  commit that shows this has not been made.
 - Two mutants survive in the drawn set, and no port shows either. A missing reset on lane 0's
   first valid stage is cleared by the first clock edge inside any legal reset, because its
   input comes from registers held by that reset. A constant bit of lane 2's crossbar select
