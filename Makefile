@@ -183,27 +183,20 @@ $(REPORTS)/4_route_layers.rpt: flow/route_check.py $(FLOW_DIR)/4_route.odb
 
 # ECO
 
-# Repair on the extracted routed database, each corner extracted in a session
-# of its own. Only the nets that the repair touched are routed again, each
-# route in a fresh session (flow/eco_route.sh). The database is written even
-# with violations left, and the check rule then fails on them, which stops
-# the finish.
+# Rounds of repair on the extracted routed database (flow/eco.sh), each
+# corner extracted in a session of its own. Only the nets that a round's
+# repair touched are routed again, each route in a fresh session
+# (flow/eco_route.sh). The database is written even with violations left,
+# and the check rule then fails on them, which stops the finish.
 ECO_SETTINGS := $(ROUTE_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS RCX_MAX RCX_MIN ECO_ROUTE_TRIES \
-  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CLOCK_SLEW ECO_ANTENNA_ROUNDS
+  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CLOCK_SLEW ECO_ANTENNA_ROUNDS ECO_ROUNDS ECO_DETOUR_BUFFER
 
 $(STAMPS)/eco.sum: FORCE
-	$(call stamp,flow/eco.tcl flow/clock_balance.tcl flow/eco_guides.py flow/eco_route.tcl flow/eco_route.sh flow/eco_wires.py flow/route_fences.tcl flow/finish_rcx.tcl \
-	  $(BACK_END_SCRIPTS),$(ECO_SETTINGS))
+	$(call stamp,flow/eco.sh flow/eco.tcl flow/clock_balance.tcl flow/eco_guides.py flow/eco_route.tcl flow/eco_route.sh \
+	  flow/eco_wires.py flow/route_fences.tcl flow/finish_rcx.tcl $(BACK_END_SCRIPTS),$(ECO_SETTINGS))
 
 $(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco.sum $(FLOW_DIR)/4_route.odb
-	RCX_STAGE=4_route CORNER=ss RCX_RULES=$(RCX_MAX) SPEF=$(FLOW_DIR)/4_route_ss.spef \
-	  $(OPENROAD) -log $(LOGS)/5_1_rcx_ss.log flow/finish_rcx.tcl
-	RCX_STAGE=4_route CORNER=ff RCX_RULES=$(RCX_MIN) SPEF=$(FLOW_DIR)/4_route_ff.spef \
-	  $(OPENROAD) -log $(LOGS)/5_2_rcx_ff.log flow/finish_rcx.tcl
-	$(OPENROAD) -log $(LOGS)/5_3_eco_repair.log flow/eco.tcl
-	$(OPENROAD_PY) flow/eco_guides.py --before $(FLOW_DIR)/4_route.odb --db $(FLOW_DIR)/5_1_eco_repair.odb \
-	  --touched $(REPORTS)/5_eco_nets.txt --report $(REPORTS)/5_eco_guides.rpt
-	flow/eco_route.sh
+	flow/eco.sh 2>&1 | tee $(LOGS)/5_eco.log
 
 $(REPORTS)/5_eco_clean.rpt: flow/eco_check.sh $(FLOW_DIR)/5_eco.odb
 	flow/eco_check.sh $(REPORTS)/5_eco.rpt > $@

@@ -120,6 +120,14 @@ export ECO_SLEW_MARGIN := 10
 export ECO_CAP_MARGIN := 10
 export ECO_CLOCK_SLEW := 0.75
 export ECO_ANTENNA_ROUNDS := 3
+# ECO: rounds of repair and route at most; a later round repairs the nets
+# that the router laid longer beside the cells of the round before (r13: 25
+# slew pins at ss after one round; on r13's database a second and third
+# round left 15 and then 0, and a fourth found nothing to repair)
+export ECO_ROUNDS := 4
+# ECO: buffer put beside the driver of a net that repair_design leaves over
+# the slew limit (a routed detour that its Steiner estimate does not see)
+export ECO_DETOUR_BUFFER := sky130_fd_sc_hd__buf_8
 export FILL_CELLS    := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 # FINISH AND HAND-OFF

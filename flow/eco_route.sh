@@ -2,21 +2,22 @@
 set -euo pipefail
 flow=$(dirname "$0")
 reports=$FLOW_DIR/reports
+out=$ECO_OUT
 
 # Each try is a fresh session from the repaired database. Exit code 3 means
 # that the router stopped on a pin without access point, and that the next
 # session routes that pin's net from scratch.
-rm -f "$reports/5_eco_dropped.txt" "$reports/5_eco_sessions.txt" "$reports/5_eco_route.rpt" "$reports/5_eco.rpt"
-touch "$reports/5_eco_dropped.txt"
+rm -f "$reports/${out}_dropped.txt" "$reports/${out}_sessions.txt" "$reports/${out}_route.rpt" "$reports/$out.rpt"
+touch "$reports/${out}_dropped.txt"
 status=3
 for try in $(seq 1 "$ECO_ROUTE_TRIES"); do
   start=$(date +%s)
   set +e
-  openroad -no_init -no_splash -threads "$THREADS" -exit -log "$FLOW_DIR/logs/5_4_eco_route_$try.log" \
+  openroad -no_init -no_splash -threads "$THREADS" -exit -log "$FLOW_DIR/logs/${out}_route_$try.log" \
     "$flow/eco_route.tcl"
   status=$?
   set -e
-  echo "route session $try: exit $status, $(( $(date +%s) - start )) s" >> "$reports/5_eco_sessions.txt"
+  echo "route session $try: exit $status, $(( $(date +%s) - start )) s" >> "$reports/${out}_sessions.txt"
   [ "$status" -eq 3 ] || break
 done
 if [ "$status" -eq 3 ]; then
@@ -26,13 +27,13 @@ fi
 [ "$status" -eq 0 ] || exit "$status"
 
 # REPORT
-openroad -python -no_init -no_splash "$flow/eco_wires.py" --before "$FLOW_DIR/4_route.odb" \
-  --after "$FLOW_DIR/5_eco.odb" --touched "$reports/5_eco_nets.txt" "$reports/5_eco_dropped.txt" \
-  --report "$reports/5_eco_wires.rpt"
+openroad -python -no_init -no_splash "$flow/eco_wires.py" --before "$FLOW_DIR/$ECO_IN.odb" \
+  --after "$FLOW_DIR/$out.odb" --touched "$reports/${out}_nets.txt" "$reports/${out}_dropped.txt" \
+  --report "$reports/${out}_wires.rpt"
 {
-  cat "$reports/5_eco_repair.rpt" "$reports/5_eco_guides.rpt" "$reports/5_eco_route.rpt"
-  echo "nets whose wire was dropped after DRT-1231: $(wc -l < "$reports/5_eco_dropped.txt")"
-  sed 's/^/  /' "$reports/5_eco_dropped.txt"
-  cat "$reports/5_eco_wires.rpt" "$reports/5_eco_sessions.txt"
-} > "$reports/5_eco.rpt"
-cat "$reports/5_eco.rpt"
+  cat "$reports/${out}_repair.rpt" "$reports/${out}_guides.rpt" "$reports/${out}_route.rpt"
+  echo "nets whose wire was dropped after DRT-1231: $(wc -l < "$reports/${out}_dropped.txt")"
+  sed 's/^/  /' "$reports/${out}_dropped.txt"
+  cat "$reports/${out}_wires.rpt" "$reports/${out}_sessions.txt"
+} > "$reports/$out.rpt"
+cat "$reports/$out.rpt"

@@ -1,6 +1,7 @@
 set flow [file dirname [info script]]
 set_thread_count $::env(THREADS)
-read_db $::env(FLOW_DIR)/5_1_eco_repair.odb
+set eco_out $::env(ECO_OUT)
+read_db $::env(FLOW_DIR)/${eco_out}_repair.odb
 source $::env(RC_TCL)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 source $flow/padding.tcl
@@ -14,13 +15,13 @@ set block [ord::get_db_block]
 # Nets on which an earlier session stopped with DRT-1231 lose their wire
 # here, so that they are routed from scratch along their guides. A global
 # route in this session would give every net new guides (see eco_guides.py).
-set handle [open $reports/5_eco_dropped.txt]
+set handle [open $reports/${eco_out}_dropped.txt]
 set dropped [split [string trim [read $handle]] \n]
 close $handle
 foreach line $dropped {
   set net [$block findNet [lindex $line 0]]
   if {$net eq "NULL"} {
-    utl::error FLW 85 "net [lindex $line 0] of 5_eco_dropped.txt is not in the design"
+    utl::error FLW 85 "net [lindex $line 0] of ${eco_out}_dropped.txt is not in the design"
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -37,7 +38,7 @@ set fences [edge_fences]
 # DETAILED ROUTE
 # Every net that kept its wire counts as routed, so the first passes route
 # only the nets without one and the later passes work around the markers.
-set route_args [list -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/5_eco_drc.rpt -verbose 1]
+set route_args [list -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/${eco_out}_drc.rpt -verbose 1]
 
 proc route_violations {text} {
   set count ""
@@ -73,7 +74,7 @@ proc route_or_retry {args} {
   if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
     utl::error FLW 83 "detailed route stopped on $inst_name/$pin_name, which is on no net"
   }
-  set handle [open $::env(FLOW_DIR)/reports/5_eco_dropped.txt a]
+  set handle [open $::env(FLOW_DIR)/reports/$::env(ECO_OUT)_dropped.txt a]
   puts $handle "[$net getName] [$inst getName]/$pin_name"
   close $handle
   puts "eco: no access point at [$inst getName]/$pin_name, net [$net getName] is routed from scratch next time"
@@ -85,7 +86,7 @@ set violations [route_or_retry {*}$route_args]
 # ANTENNAS
 # Up to ECO_ANTENNA_ROUNDS rounds of diodes, each routed in this session
 # after a clean return of the router: one round left 3 of 19 nets in r10.
-set antennas [check_antennas -report_file $reports/5_eco_antenna.rpt]
+set antennas [check_antennas -report_file $reports/${eco_out}_antenna.rpt]
 for {set round 1} {$antennas && $round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   puts "eco antenna round $round: $antennas nets"
   set before [instance_names]
@@ -93,7 +94,7 @@ for {set round 1} {$antennas && $round <= $::env(ECO_ANTENNA_ROUNDS)} {incr roun
     -ratio_margin $::env(ANTENNA_MARGIN)
   legalize_new_cells $before
   set violations [route_or_retry {*}$route_args]
-  set antennas [check_antennas -report_file $reports/5_eco_antenna.rpt]
+  set antennas [check_antennas -report_file $reports/${eco_out}_antenna.rpt]
 }
 foreach fence $fences {
   odb::dbObstruction_destroy $fence
@@ -103,16 +104,16 @@ foreach fence $fences {
 filler_placement $::env(FILL_CELLS)
 # As after the route stage, a padding miss beside a new diode is reported,
 # not fatal, so that the routed result is kept.
-if {[catch {check_placement -verbose -report_file_name $reports/5_eco_check.rpt} message]} {
-  utl::warn FLW 93 "placement check after fill: $message; see 5_eco_check.rpt"
+if {[catch {check_placement -verbose -report_file_name $reports/${eco_out}_check.rpt} message]} {
+  utl::warn FLW 93 "placement check after fill: $message; see ${eco_out}_check.rpt"
 }
 global_connect
 
 # OUTPUTS
 # The database is written even with violations left; the check rule after
 # this one fails on them.
-set handle [open $reports/5_eco_route.rpt w]
+set handle [open $reports/${eco_out}_route.rpt w]
 puts $handle "detailed route violations: $violations"
 puts $handle "antenna nets: $antennas"
 close $handle
-write_db $::env(FLOW_DIR)/5_eco.odb
+write_db $::env(FLOW_DIR)/$eco_out.odb

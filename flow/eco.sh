@@ -1,0 +1,61 @@
+#!/bin/bash
+set -euo pipefail
+flow=$(dirname "$0")
+reports=$FLOW_DIR/reports
+logs=$FLOW_DIR/logs
+
+# ECO rounds on the routed database. Round 1 repairs 4_route.odb; each later
+# round repairs the routed result of the round before, since the detailed
+# router lays some nets beside the new cells longer than before (r13: 25
+# slew pins at ss on such nets). A round extracts its input at ss and ff, each
+# corner in a session of its own, repairs (eco.tcl), gives the untouched nets
+# their routed guides back (eco_guides.py) and routes the changed nets
+# (eco_route.sh). A later round that finds no pin over a limit and no negative
+# slack exits with code 4, and its input is the result. At most ECO_ROUNDS
+# rounds run; 5_eco.odb is the last routed result and reports/5_eco.rpt
+# holds every round's report, the last round's counts unindented.
+rm -f "$FLOW_DIR/5_eco.odb" "$reports/5_eco.rpt" "$FLOW_DIR"/5_eco_[0-9]*
+input=4_route
+summary=$reports/5_eco_rounds.txt
+: > "$summary"
+for round in $(seq 1 "$ECO_ROUNDS"); do
+  output=5_eco_$round
+  start=$(date +%s)
+  for corner in ss ff; do
+    rules=$RCX_MAX
+    [ "$corner" = ff ] && rules=$RCX_MIN
+    RCX_STAGE=$input CORNER=$corner RCX_RULES=$rules SPEF=$FLOW_DIR/${input}_$corner.spef \
+      openroad -no_init -no_splash -threads "$THREADS" -exit -log "$logs/${output}_rcx_$corner.log" "$flow/finish_rcx.tcl"
+  done
+  set +e
+  ECO_ROUND=$round ECO_IN=$input ECO_OUT=$output \
+    openroad -no_init -no_splash -threads "$THREADS" -exit -log "$logs/${output}_repair.log" "$flow/eco.tcl"
+  status=$?
+  set -e
+  if [ "$status" -eq 4 ]; then
+    echo "round $round: $input has nothing to repair, $(( $(date +%s) - start )) s" >> "$summary"
+    sed 's/^/  /' "$reports/${output}_repair.rpt" >> "$summary"
+    break
+  fi
+  [ "$status" -eq 0 ] || exit "$status"
+  openroad -python -no_init -no_splash "$flow/eco_guides.py" --before "$FLOW_DIR/$input.odb" \
+    --db "$FLOW_DIR/${output}_repair.odb" --touched "$reports/${output}_nets.txt" \
+    --report "$reports/${output}_guides.rpt"
+  ECO_IN=$input ECO_OUT=$output "$flow/eco_route.sh"
+  echo "round $round: $input repaired and routed into $output, $(( $(date +%s) - start )) s" >> "$summary"
+  sed 's/^/  /' "$reports/$output.rpt" >> "$summary"
+  input=$output
+done
+if [ "$input" = 4_route ]; then
+  echo "[ERROR FLW-0086] no ECO round routed a result" >&2
+  exit 1
+fi
+
+# OUTPUTS
+cp "$FLOW_DIR/$input.odb" "$FLOW_DIR/5_eco.odb"
+{
+  echo "ECO result: $input"
+  grep -E '^(detailed route violations|antenna nets): ' "$reports/$input.rpt"
+  cat "$summary"
+} > "$reports/5_eco.rpt"
+cat "$reports/5_eco.rpt"

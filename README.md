@@ -121,7 +121,7 @@ floorplan and global placement with the flow's CI checks (`make ci-flow`), and
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make cts` | `build/flow/3_cts.odb`, with timing in both modes |
 | `make route` | `build/flow/4_1_grt.odb` (stops on overflow or slack below its floors), `build/flow/4_route.odb`, the layer check |
-| `make eco` | `build/flow/5_eco.odb`: the routed database repaired on its extracted parasitics, with only the changed nets routed again, and the ECO check |
+| `make eco` | `build/flow/5_eco.odb`: the routed database repaired on its extracted parasitics in up to four rounds, with only the changed nets routed again each round, and the ECO check |
 | `make finish` | `build/flow/6_final.odb`, `.def`, `.gds`, SPEF per corner, timing on the SPEF |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists and SDC in `build/handoff/`, each read back by KLayout, OpenROAD or OpenSTA; `make handoff-update` copies the LEF and Liberty views to `handoff/` |
 | `make signoff` | everything to GDS and the hand-off views, then `signoff run signoff/nerine_ccs.toml` (both modes, all corners), the scan shift simulation, the four-state check, the DFM table and the floorplan check; summary in `build/signoff/summary.txt` |

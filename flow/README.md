@@ -15,7 +15,7 @@ lives in `flow/config.mk`, grouped by stage. Outputs go to `build/synth/` and `b
 | `make place` | `build/flow/2_place.odb` | scan stitching, repair, legalization, setup and hold repair |
 | `make ci-flow` | checks on `2_1_gpl.odb` | synthesis, floorplan and global placement, then the CI checks |
 | `make check-floorplan` | report on stdout | `flow/check_floorplan.py` on `2_place.odb` |
-| `make eco` | `build/flow/5_eco.odb`, `reports/5_eco.rpt` | extraction of `4_route.odb`, repair, detailed route of the changed nets, the ECO check |
+| `make eco` | `build/flow/5_eco.odb`, `reports/5_eco.rpt` | rounds of extraction, repair and detailed route of the changed nets from `4_route.odb`, the ECO check |
 | `make finish` | `build/flow/6_final.odb`, `.def`, `.gds`, SPEF per corner | write-out, extraction, GDS stream, timing on the SPEF |
 | `make handoff` | `build/handoff/` | abstract, netlists, Liberty and SPEF per corner, SDC, GDS, each read back |
 | `make signoff` | `build/signoff/summary.txt` | everything through `make finish` and `make handoff`, then the sign-off command and our own checks |
@@ -273,26 +273,43 @@ rule of its own, which never deletes the database.
 
 The ECO stage repairs the routed block on its extracted parasitics and routes again only the
 nets that the repair changed. It reads `4_route.odb` and writes `5_eco.odb`, which `make finish`
-reads. It runs as a sequence of sessions:
+reads. `eco.sh` runs it in rounds, at most `ECO_ROUNDS` (4). Round 1 repairs `4_route.odb` into
+`5_eco_1.odb`; each later round repairs the routed result of the round before. The detailed
+router lays some nets beside the new cells longer than they were: in r13, after one round, 25
+pins at ss were over the slew limit on such nets (`staging_weights[392]` went from 98 um to
+452 um). A later round that finds no pin over its slew or capacitance limit and no negative
+setup or hold slack on the extraction of its input changes nothing (exit code 4 of `eco.tcl`),
+and that input is the result. Each round runs as a sequence of sessions, with `N` its number and
+`IN` its input (`4_route` or `5_eco_<N-1>`):
 
 | Step | Script | Output in `build/flow/` |
 |---|---|---|
-| Extraction of `4_route.odb`, one corner a session | `finish_rcx.tcl` | `4_route_ss.spef`, `4_route_ff.spef` |
-| Repair and legalization | `eco.tcl` | `5_1_eco_repair.odb`, `reports/5_eco_repair.rpt`, `reports/5_eco_nets.txt` |
-| Guides of the routed database kept | `eco_guides.py` | `5_1_eco_repair.odb` rewritten, `reports/5_eco_guides.rpt` |
-| Detailed route, antennas and fill, at most `ECO_ROUTE_TRIES` sessions | `eco_route.sh`, `eco_route.tcl` | `5_eco.odb`, `reports/5_eco.rpt` |
-| Check | `eco_check.sh` | `reports/5_eco_clean.rpt` |
+| Extraction of `IN.odb`, one corner a session | `finish_rcx.tcl` | `IN_ss.spef`, `IN_ff.spef` |
+| Repair and legalization | `eco.tcl` | `5_eco_N_repair.odb`, `reports/5_eco_N_repair.rpt`, `reports/5_eco_N_nets.txt` |
+| Guides of the routed database kept | `eco_guides.py` | `5_eco_N_repair.odb` rewritten, `reports/5_eco_N_guides.rpt` |
+| Detailed route, antennas and fill, at most `ECO_ROUTE_TRIES` sessions | `eco_route.sh`, `eco_route.tcl` | `5_eco_N.odb`, `reports/5_eco_N.rpt` |
+
+`eco.sh` then copies the last routed result to `5_eco.odb` and writes `reports/5_eco.rpt`: the
+last round's marker and antenna counts, then every round's report (`reports/5_eco_rounds.txt`).
+The check (`eco_check.sh`) writes `reports/5_eco_clean.rpt`.
 
 ### Repair
 
-`eco.tcl` reads the ss SPEF (max RC) and the ff SPEF (min RC). Clock nets come first, since
+`eco.tcl` reads the ss SPEF (max RC) and the ff SPEF (min RC) of its input, and counts the pins
+over their slew and capacitance limits without margin. Clock nets come first, since
 `repair_design` leaves them alone: a clock net with an input pin over `ECO_CLOCK_SLEW` (0.75 ns)
 at ss has its loads split in two halves behind largest clock buffers (`repair_clock_net_slew` in
 `clock_balance.tcl`). In r10 one such net ran 1.6 mm on met1 and met2 and reached its 38 clock
 gates at 1.04 ns. Then `repair_design` runs for slew and capacitance with the margins
-`ECO_SLEW_MARGIN` and `ECO_CAP_MARGIN` (10%) and `REPAIR_MAX_WIRE`, followed by setup repair, and
+`ECO_SLEW_MARGIN` and `ECO_CAP_MARGIN` (10%) and `REPAIR_MAX_WIRE`, followed by the detoured nets, setup repair, and
 hold repair with `HOLD_MARGIN` in functional mode and again with `scan_en` and `test_mode` free,
-so that the shift paths are repaired too. The nets that
+so that the shift paths are repaired too. A detoured net is one that
+`repair_design` leaves over its slew limit on the extracted parasitics: it sizes its buffering on a
+Steiner estimate, which does not see a wire that the router laid round a full area. In a trial
+round on r13's database, `_31590_` (a22oi_4, the largest size) drove 512 um of met2 and met3 to
+one load about 70 um away at 1.13 ns, and `repair_design` changed nothing. Each such net gets an
+`ECO_DETOUR_BUFFER` (buf_8) beside its driver, which then drives the long wire; the nets are listed
+in the round's report. The nets that
 these steps create have no parasitics in that session (EST-0027), so their new drivers are
 sized for no wire. A last `repair_design` on placement estimates, which cover every net, upsizes
 them. The slack that the session prints after the repair rests on those estimates, and the
@@ -301,7 +318,7 @@ figures that count come from the extracted ECO database.
 Fill is removed first. Every cell that keeps its master is LOCKED around `detailed_placement`, so
 only new and resized cells move. A net whose pins, masters, places or orientations changed then
 loses its wire and gets a global route between `global_route -start_incremental` and
-`-end_incremental`. The list is written to `reports/5_eco_nets.txt`.
+`-end_incremental`. The list is written to `reports/5_eco_N_nets.txt`.
 
 That global route saves new guides, and where the area is full they go far round. In r12 the
 net of `place11617`, rerouted because one of its loads changed, went from 275 um to 1,481 um
@@ -311,7 +328,7 @@ open, and every other net the guides that its wire follows.
 
 ### Route
 
-Each route runs in a fresh session from `5_1_eco_repair.odb`, with the met4 edge fences of the
+Each route runs in a fresh session from `5_eco_N_repair.odb`, with the met4 edge fences of the
 route stage (`route_fences.tcl`) in place. A net that kept its wire counts as routed, so the
 router's first three iterations route only the nets without a wire, and later iterations only
 rip up nets at markers.
@@ -320,7 +337,7 @@ The router can stop with DRT-1231 on a pin without an access point, also on a ne
 repair did not touch. Note that by then it has taken every wire out of the database and puts
 them back only at its end. A database written after the error holds no wires at all, and a
 second `detailed_route` in the same session reroutes the whole block. So the session writes
-nothing. It records the net in `reports/5_eco_dropped.txt` and exits with code 3, and the next
+nothing. It records the net in `reports/5_eco_N_dropped.txt` and exits with code 3, and the next
 session drops the wires of the recorded nets before routing, and routes them from scratch
 along their guides, without a global route that would change the guides of every net. After `ECO_ROUTE_TRIES` (4)
 sessions the stage stops with FLW-0084.
@@ -329,15 +346,16 @@ After a clean return, `check_antennas` runs. On any antenna net up to `ECO_ANTEN
 rounds of `repair_antennas` and detailed routing follow in the same session, since a second
 route after a clean one stays incremental. The diodes of each round, here and in the route
 stage, are legalized with every other cell locked (`legalize_new_cells` in `padding.tcl`), so
-that they keep the padding of their neighbours; `repair_antennas` places them without it. Fill is placed and `5_eco.odb` is written even with
+that they keep the padding of their neighbours; `repair_antennas` places them without it. Fill is placed and `5_eco_N.odb` is written even with
 violations left, so that they can be inspected and timed.
 
 ### Report and check
 
-`reports/5_eco.rpt` holds the slack before and after the repair, the nets routed again, the
-final marker count of the router, the antenna nets of `check_antennas`, the nets dropped after
-DRT-1231, the time of each route session, and the nets whose wires differ from `4_route.odb`
-(`eco_wires.py`), split into nets that the ECO dropped and nets that the router moved around them.
+Each round's `reports/5_eco_N.rpt` holds the slack and the pins over a limit before the repair,
+the slack after it, the nets routed again, the final marker count of the router, the antenna nets
+of `check_antennas`, the nets dropped after DRT-1231, the time of each route session, and the
+nets whose wires differ from the round's input (`eco_wires.py`), split into nets that the ECO
+dropped and nets that the router moved around them. `reports/5_eco.rpt` gathers them.
 
 The rule of `reports/5_eco_clean.rpt` fails with FLW-0091 on any router marker left, and with
 FLW-0090 if the report lacks either count. `6_final.odb` depends on it, so `make finish` never
