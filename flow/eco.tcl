@@ -116,7 +116,8 @@ dict for {name driver} $detour_nets {
   set box [[[sta::sta_to_db_pin $driver] getInst] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set buffer ${eco_out}_detour_[incr detour_buffers]
+  # A Verilog name may not start with a digit, as the stage names do.
+  set buffer eco$::env(ECO_ROUND)_detour_[incr detour_buffers]
   insert_buffer -buffer_cell $::env(ECO_DETOUR_BUFFER) -net [get_nets $name] -location [list $x $y] \
     -buffer_name $buffer -net_name ${buffer}_net
   puts "eco: $name over the slew limit after repair_design, buffered beside [get_full_name $driver]"
