@@ -134,8 +134,8 @@ specification, and the test or run that covers it. Bench runs are named by their
      - A buffer beside every SRAM input and ahead of every ``dout1`` load, placed by script just
        outside the macro-edge blockage, and slew repair with a margin from the r06 detours.
      - Run r08 (``runs/r08_sram_pin_nets.rst``), the sign-off electrical check. The SRAM pins
-       are off its list from r12 on; its remaining misses lie on ECO-routed nets in the north
-       band (``runs/r12_long_wires_and_eco_margins.rst``)
+       are off its list from r12 on, and the check passes from r15 on, after the ECO in
+       rounds (``runs/r15_eco_rounds.rst``)
 
 The same round checked these and found them to close: arithmetic widths (24-bit
 coefficients, 17-bit lane sum), same-word merging, one frame in four cycles, the SRAM's

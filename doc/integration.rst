@@ -6,9 +6,10 @@ channel processor. The ports, registers and timing are specified in the interfac
 This page covers what the chip needs to place, connect, power and clock the block, and how
 software brings it up.
 
-Every measured figure on this page comes from run r13 and stands in the table under
-`Measured figures`_. The other sections refer to that table. Run r13 is not signed off
-(Nerine-CCS, Status), and its figures will be replaced by those of the release run.
+Every measured figure on this page comes from run r15 and stands in the table under
+`Measured figures`_. The other sections refer to that table. Run r15 is signed off by the
+sign-off command, with one DFM rule missed (Nerine-CCS, Status). Release 1.0 is not tagged
+yet, and these figures will be replaced by those of the release run.
 
 Views
 -----
@@ -242,7 +243,7 @@ inactive while ``scan_en`` is high.
 Measured figures
 ----------------
 
-From the sign-off run of r13 (``build/signoff/full/report.json``) unless noted. Clock latency
+From the sign-off run of r15 (``build/signoff/full/report.json``) unless noted. Clock latency
 and skew are in ``func`` mode.
 
 .. list-table::
@@ -268,16 +269,16 @@ and skew are in ``func`` mode.
      - 1.28 mV, 0.071% of 1.8 V (VGND)
      - 2.4% of the 3% budget; estimate, SRAMs at 4 mW
    * - Clock latency ``clk_sample``, ss / tt / ff
-     - 5.774 / 3.188 / 2.082 ns
+     - 5.775 / 3.188 / 2.082 ns
      - mean at 336 port registers
    * - Clock latency ``clk_fabric``, ss / tt / ff
-     - 3.488 / 1.944 / 1.266 ns
+     - 3.494 / 1.948 / 1.269 ns
      - mean at 545 port registers
    * - Port skew ``clk_sample``, ss / tt / ff
      - 0.364 / 0.179 / 0.102 ns
      - limit 0.5 ns
    * - Port skew ``clk_fabric``, ss / tt / ff
-     - 0.384 / 0.222 / 0.140 ns
+     - 0.441 / 0.237 / 0.150 ns
      - limit 0.75 ns
    * - Power on the sustained workload
      - 123.2 mW

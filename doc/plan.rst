@@ -300,8 +300,8 @@ over 0.20 ns at ss (150 ps at tt with margin) is resized or split in two. On the
 database the ECO splits any clock net whose extracted slew at ss is over 0.75 ns, since the
 router can leave met3 and met4 on long nets with many loads.
 
-In run r13, measured by the sign-off command on extracted parasitics, the port registers sit
-within 0.364 ns of the ``clk_sample`` mean and 0.384 ns of the ``clk_fabric`` mean at ss, the
+In run r15, measured by the sign-off command on extracted parasitics, the port registers sit
+within 0.364 ns of the ``clk_sample`` mean and 0.441 ns of the ``clk_fabric`` mean at ss, the
 worst register clock pin slew at tt is 126.3 ps, the ``clk_sample`` latency at the port
 registers is 5.77 ns at ss, and the command's clock skew figure is 1.01 ns at ss.
 

@@ -11,16 +11,17 @@ is hardened flat as one level, `nerine_ccs`, with our own Yosys and OpenROAD sta
 
 ![Routed nerine_ccs: eight SRAMs between the reserved met4 bands, logic in the north band and the centre spine](runs/nerine_ccs_routed.png)
 
-**Status: not signed off.** The figures below come from run r13: one `SIGNOFF_ARGS=--record
-make signoff` on 8 threads from an empty build folder, in a clean checkout of commit 557f8d2.
-The sign-off command gave SIGNOFF FAIL with 27 checks passed. Timing, clocks, antennas, DRC,
-LVS, routing, IR and every logic and function check pass. The electrical check fails on 25 pins
-over 1.0 ns of slew at ss, all on nets in the north band over the projection array that the ECO
-changed or that the router laid longer beside the ECO's cells, and the `rebuilt` check found
-the committed Liberty views (from r12) differing from r13's, which are committed now. Of the
-own checks the scan shift simulation, the four-state check and the floorplan check pass, and
-the DFM table fails its clock trunk row. Every miss stands in `signoff/pending` with its
-figure. Runs are listed in `runs/runs.rst`.
+**Status: signed off by the sign-off command; one DFM rule of the specification is missed.** The
+figures below come from run r15: one `SIGNOFF_ARGS=--record make signoff` on 8 threads from an
+empty build folder, in a clean checkout of commit d901292. The sign-off command gave SIGNOFF
+PASS with 29 checks passed (lock, frozen, levels, faults and record not applicable: no copy of
+the locked limits stood beside that checkout, nothing is frozen or levelled, no fault is listed,
+and the run wrote its figures with `--record`). Of the own checks the scan shift simulation, the
+four-state check and the floorplan check pass, and the DFM table fails one row: clock nets above
+the leaf buffers on met3 and met4 (3,048 met1 and met2 segments over 2 um on trunk nets). That
+miss stands in `signoff/pending` with its figure, cause and attempts. `signoff run --release` on
+r15's build gave SIGNOFF PASS with 31 checks passed. Release 1.0 is not tagged yet. Runs are
+listed in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -28,19 +29,19 @@ The SRAM has only a typical view, so SRAM paths are estimates, and its power is 
 macro of the specification, so power and IR drop are estimates. Figures are from the sign-off
 command unless a script is named.
 
-| Target | Specification | Measured (run r13) | Met |
+| Target | Specification | Measured (run r15) | Met |
 |---|---|---|---|
-| Sample clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 375 ps | setup WNS +0.232 ns (`req_data[8]` to `req_ready`) | yes |
-| Fabric clock | 40 MHz, 750 ps | setup WNS +0.825 ns (`u_config.data_addr[3]` to `ahb_hrdata[12]`) | yes |
-| Hold | ff, 50 ps uncertainty | WNS +0.042 ns (`clk_fabric`), +0.049 ns (`clk_sample`), func and shift | yes |
+| Sample clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 375 ps | setup WNS +0.231 ns (`req_data[8]` to `req_ready`) | yes |
+| Fabric clock | 40 MHz, 750 ps | setup WNS +0.831 ns (`u_config.data_addr[3]` to `ahb_hrdata[12]`) | yes |
+| Hold | ff, 50 ps uncertainty | WNS +0.039 ns (`clk_fabric`), +0.049 ns (`clk_sample`), func and shift | yes |
 | Scan shift | 20 MHz, eight chains | setup +7.03 ns at ss, hold as above; shift simulation through all 8 chains passes | yes |
-| Clock tree | clock pin slew 150 ps at tt; port registers within 0.5 ns (`clk_sample`) and 0.75 ns (`clk_fabric`) of the mean | clock pin slew 126.3 ps; port skew at ss / tt / ff 0.364 / 0.179 / 0.102 ns (`clk_sample`), 0.384 / 0.222 / 0.140 ns (`clk_fabric`) | yes |
-| Slew and capacitance | Liberty and 1.0 ns | 25 pins over 1.0 ns at ss (worst `_31590_/A2` 1.242 ns); capacitance passes | no |
+| Clock tree | clock pin slew 150 ps at tt; port registers within 0.5 ns (`clk_sample`) and 0.75 ns (`clk_fabric`) of the mean | clock pin slew 126.3 ps; port skew at ss / tt / ff 0.364 / 0.179 / 0.102 ns (`clk_sample`), 0.441 / 0.237 / 0.150 ns (`clk_fabric`) | yes |
+| Slew and capacitance | Liberty and 1.0 ns | 0 pins over 1.0 ns or over a capacitance limit at any corner | yes |
 | Antennas | none | 0 nets | yes |
 | Readback latency | at most 9 cycles | 8 cycles | yes |
 | Lane rate | 1,000 per mille | 1,000 | yes |
 | Capture rate | 250 frames per 1,000 cycles | 250 | yes |
-| Planned size | about 36,000 placed cells | 30,762 cells synthesized, 40,020 placed without taps and fill | yes |
+| Planned size | about 36,000 placed cells | 30,762 cells synthesized, 40,024 placed without taps and fill | yes |
 | Outline | 2:1, long edge north, 45% | die 3,459.84 x 1,729.92 um, 45.70% | yes |
 | Reserved met4 bands | a quarter of the tracks | 25.05%, no block met4 shape inside (`flow/dfm_table.py`) | yes |
 | Signal routing met1 to met4, met5 power only |  | 0 um on met5 (`flow/dfm_table.py`) | yes |
@@ -52,7 +53,7 @@ command unless a script is named.
 | Mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | yes |
 
 The DFM table with the script that applies each rule is `doc/dfm_table.rst`, written by
-`flow/dfm_table.py` from run r13 (`make dfm-table RUN=r13`). The integration notes hold what
+`flow/dfm_table.py` from run r15 (`make dfm-table RUN=r15`). The integration notes hold what
 the chip team needs to place four copies.
 
 ## What is closed and what is open
@@ -68,33 +69,30 @@ Closed:
 - Flow from synthesis to GDS under make: scan stitched into eight chains, a clock tree built
   from the floorplan and balanced again on global routes, drivers beside every SRAM pin, long
   wires buffered at global route, antenna repair with legalized diodes, an ECO stage on the
-  extracted routed database that routes only what it changes, fill, extraction per corner, GDS,
-  hand-off views (`make handoff`) and `make signoff`.
-- On r13: slack in both modes at every corner, clocks (port skew and clock pin slew), antennas,
-  capacitance, placement, macros, grid, routing, DRC, LVS, power, IR, parasitics, corners,
-  sdc, constrained, exceptions, goals, the scan shift simulation, the four-state check, the
-  floorplan check and nine of the ten DFM rows.
+  extracted routed database that runs in rounds until its own extraction shows no pin over a
+  limit and routes only what each round changes, fill, extraction per corner, GDS, hand-off
+  views (`make handoff`) and `make signoff`.
+- On r15: every check of the sign-off command, among them slack in both modes at every corner,
+  clocks (port skew and clock pin slew), electrical (slew, capacitance, fanout), antennas,
+  rebuilt (the committed LEF and Liberty views equal the rebuilt ones), placement, macros,
+  grid, routing, DRC, LVS, power, IR, parasitics, corners, sdc, constrained, exceptions and
+  goals; and the scan shift simulation, the four-state check, the floorplan check and nine
+  of the ten DFM rows.
 - Hand-off views read back by the tools an integrator uses; LEF and Liberty committed in
   `handoff/` and compared with the rebuilt ones by the sign-off command.
 - RTL freeze, with the outline, band grid and macro places of r06 fixed (`doc/plan.rst`).
 
 Open:
 
-- Slew (electrical): 25 pins over 1.0 ns at ss in r13, worst `_31590_/A2` 1.242 ns (98 pins
-  and 2.494 ns in r12, before the ECO kept its guides). They lie in the north band over the
-  projection array, on nets whose drivers the ECO upsized or that the router ripped up and
-  laid longer beside the ECO's cells (`staging_weights[392]`: 98 um before the ECO, 452 um
-  after). A lower density there, or a second repair on the ECO's own extraction, has not been
-  tried (`runs/r13_eco_guides.rst`).
-- Clock trunks on met3 and met4 (DFM table): 3,048 met1 and met2 segments over 2 um on trunk
-  nets, most of them hops of 2 to 10 um between cells that stand side by side (delay cell
-  chains, local trees). The detailed router has no layer range per net, and a hop between
-  neighbours is laid on met1.
-- The committed LEF and Liberty views and `runs/signoff.csv` are r13's. r13 itself was built
-  at a commit that held r12's, so its `rebuilt` check failed on the Liberty views. On r13's
-  database, `signoff run --only rebuilt,record,electrical,antenna,clocks,slack` at 59da79e
-  passed `rebuilt` and `record` and left only the pending slew row open; a whole run of one
-  commit that shows this has not been made.
+- Clock trunks on met3 and met4 (DFM table): 3,048 met1 and met2 segments over 2 um on 1,474
+  of the 1,698 trunk nets in r15 (17,047 um beyond pin access), most of them hops of 2 to 10 um
+  between cells that stand side by side (delay cell chains, local trees), inside one global
+  route cell where the detailed router's guides include the pin layers. Three attempts did not meet
+  the rule: the stock tree (r06: 2,118 segments, 12,230 um beyond pin access on 1,182 trunk
+  nets), the tree designed from the floorplan with met3 and met4 as the clock layers of the
+  global route and its cells kept out of the bands (r09 to r15), and a detailed reroute of the
+  1,474 nets with met3 and met4 as the router's only layers on r14's database (16,289 markers
+  after three iterations, stopped; `runs/r15_eco_rounds.rst`).
 - Two mutants survive in the drawn set, and no port shows either. A missing reset on lane 0's
   first valid stage is cleared by the first clock edge inside any legal reset, because its
   input comes from registers held by that reset. A constant bit of lane 2's crossbar select
@@ -104,7 +102,8 @@ Open:
 - The two settle cycles at the end of LOAD cannot be shown to matter in zero-delay simulation,
   because ENABLE and the grant cross with equal synchronizer depth there.
 - The DRC deck treats the SRAM as a black box and did not check density.
-- Release 1.0 is not tagged, since the block is not signed off.
+- Release 1.0 is not tagged: it needs one `make signoff` at the release commit, whose README
+  names it. `signoff run --release` passed on r15's build (d901292).
 
 ## Running
 
@@ -127,10 +126,11 @@ floorplan and global placement with the flow's CI checks (`make ci-flow`), and
 | `make signoff` | everything to GDS and the hand-off views, then `signoff run signoff/nerine_ccs.toml` (both modes, all corners), the scan shift simulation, the four-state check, the DFM table and the floorplan check; summary in `build/signoff/summary.txt` |
 | `make cases` | rewrites `tests/cases/arith/` from the model and runs the model tests |
 
-One `make signoff` took 115 minutes on 8 threads in r12: 12 from synthesis to global route, 57
-of detailed routing with its antenna round, 24 for the extraction and the ECO, 5 for the finish
-and the hand-off views and 17 for the sign-off command and the own checks. r13 took 131
-minutes, sharing the machine with other jobs during its detailed route. Stages rerun when
+One `make signoff` took 114 minutes on 8 threads in r15: 8 from synthesis to global route, 45
+of detailed routing with its antenna round, 46 for the ECO (round 1 37, round 2 8, round 3 found
+nothing to repair), 2 for the finish and the hand-off views, and 13 for the sign-off command and
+the own checks. The make target exits with an error while the DFM table has a failing row.
+Stages rerun when
 the content of their inputs changes. `build/` may be a link to a cache folder.
 
 The RTL is frozen: an RTL change now needs a reason from a report, a review or a failing test,
