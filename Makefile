@@ -308,7 +308,7 @@ handoff-bad: handoff
 	tests/cases/handoff_bad/run.sh
 
 # READ-BACK
-# Each view is read once by the tool that the chip team would use, and a
+# Each view is read once by the tool that consumes it downstream, and a
 # failing read deletes its log.
 
 STA := sta -no_init -no_splash -threads $(THREADS) -exit
@@ -355,8 +355,8 @@ $(HANDOFF_READ)/netlist_pg.log: $(HANDOFF_DIR)/$(DESIGN)_pg.v $(STAMPS)/handoff.
 signoff: finish handoff
 	tests/run_signoff.sh
 
-# The DFM table of the plan's rules on the final database, as committed in
-# doc/dfm_table.rst. RUN names the run in its header.
+# DFM table of the final database, committed as doc/dfm_table.rst. RUN names
+# the run in its header.
 .PHONY: dfm-table
 dfm-table: $(FLOW_DIR)/6_final.odb
 	@test -n "$(RUN)" || { echo "dfm-table: name the run, for example RUN=r06" >&2; exit 1; }

@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and
-the plan. Each row below is a fault they showed with a concrete case, the fix now in the
+The plan was reviewed before any design work, with only the requirements and the plan at
+hand. Each row below is a fault shown with a concrete case, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by their plusargs
 (``+test=NAME``).
 
@@ -31,7 +31,7 @@ specification, and the test or run that covers it. Bench runs are named by their
        blocked over the lower half of the block.
      - high
      - Macros rotated and placed between five evenly spaced 174 um bands at a 696 um pitch,
-       bands reserved over the full core height, centre space kept as a logic spine.
+       bands reserved over the full die height, centre space kept as a logic spine.
      - ``make check-floorplan`` (band share 25%, no block met4 shape in a band), DFM table on
        the routed block of r06 (25.05%, no block met4 shape in a band)
    * - DR3
@@ -114,17 +114,18 @@ specification, and the test or run that covers it. Bench runs are named by their
        minimum sample reset is 100 ns so that this is always seen.
      - ``sreset`` run (reset during a half-written staging sequence)
    * - DR13
-     - The plan's clock tree was the stock builder's from each port buffer, balanced afterwards
-       by delay cells on placement estimates. In r06 the routed arrivals of ``clk_sample``
-       spread over 1.9 ns at ss around a mean latency of 6.25 ns, port registers sat 1.006 ns
-       from the mean (limit 0.5) and 538 clock pins were over 150 ps at tt.
+     - The clock tree of the plan was built by the stock builder from each port buffer and
+       balanced afterwards by delay cells on placement estimates. In r06 the routed arrivals
+       of ``clk_sample`` spread over 1.9 ns at ss around a mean latency of 6.25 ns, port
+       registers sat 1.006 ns from the mean (limit 0.5) and 538 clock pins were over 150 ps
+       at tt.
      - high
      - A designed top from the floorplan (trunk repeaters, H-tree to taps, gates above the
        taps), leaves of drive 8 and up with a slew limit at ss, and balancing again on
        global-route parasitics (Clock tree in the plan).
-     - Runs r07 to r12 (``runs/r07_designed_clock_tree.rst``), the sign-off clocks check, which
-       passes from r10 on (r12: port registers within 0.365 ns of the ``clk_sample`` mean at
-       ss, clock pin slew 126.8 ps at tt)
+     - Runs r07 to r15 (``runs/r07_designed_clock_tree.rst``), the sign-off clocks check, which
+       passes from r10 on (r15: port registers within 0.364 ns of the ``clk_sample`` mean at
+       ss, clock pin slew 126.3 ps at tt)
    * - DR14
      - The plan drove the SRAM inputs straight from the spine, 700 um or more away, and read
        ``dout1`` straight into the read registers. In r06, 592 pins were over the 1.0 ns slew

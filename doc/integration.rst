@@ -7,9 +7,9 @@ This page covers what the chip needs to place, connect, power and clock the bloc
 software brings it up.
 
 Every measured figure on this page comes from run r15 and stands in the table under
-`Measured figures`_. The other sections refer to that table. Run r15 is signed off by the
-sign-off command, with one DFM rule missed (Nerine-CCS, Status). Release 1.0 is not tagged
-yet, and these figures will be replaced by those of the release run.
+`Measured figures`_. The other sections refer to that table. Release 1.0 is built by the flow
+of r15 (commit d901292). The sign-off command passes it, and one DFM rule is missed, as the
+Status section of the README gives.
 
 Views
 -----

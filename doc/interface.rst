@@ -30,7 +30,7 @@ for ``L`` lanes.
      - 25 ns (40 MHz), 50 ns in scan shift
      - AHB-Lite slave, CTRL and staging registers
 
-The two clocks are asynchronous. Every signal that crosses between them goes through a
+The two clocks are asynchronous. Each signal that crosses between them goes through a
 two-stage synchronizer, except the staging weights and R, which are held still while the
 sample side copies them (see `Weight load handshake`_).
 
@@ -76,7 +76,7 @@ straight from flip-flops. ``rec_data`` is 0 in every cycle in which ``rec_valid`
      - in
      - 1
      - static
-     - 0 in functional mode; 1 bypasses the reset synchronizer
+     - 0 in functional mode, and 1 bypasses the reset synchronizer
    * - ``scan_en``
      - in
      - 1
@@ -162,7 +162,7 @@ Budgets count from the mean clock arrival at the block's registers.
      - 10.0 ns
 
 Minimum delays are 0. Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs carry 20 fF.
-``cap_ready`` and ``req_ready`` have no budget of their own in the requirements, so they are held
+The requirements give ``cap_ready`` and ``req_ready`` no separate budget. They are therefore held
 to the reconstruction output budget.
 
 Edge numbering
@@ -230,7 +230,7 @@ bank are read over successive cycles, in ascending order of the lowest lane that
 word. The word read first in each bank is in issue group 0, the next in group 1, and so on. A
 lane's group g is the position of its word in its bank's order, and the bundle needs k issue
 cycles, where k is the largest number of distinct words that any one bank is asked for (1 to L).
-Lanes in different banks never delay one another.
+Lanes in different banks do not delay one another.
 
 Example with four lanes asking for bank 0 word 5, bank 0 word 9, bank 0 word 5 and bank 3
 word 9: lanes 0 and 2 are in group 0, lane 3 is in group 0, lane 1 is in group 1, and k = 2.
@@ -239,26 +239,26 @@ Latency and ready
 ~~~~~~~~~~~~~~~~~
 
 A lane in group g of a bundle accepted at edge R presents ``rec_valid`` and ``rec_data`` so that
-the channel processor samples them at edge R + 8 + g. The latency without a collision is
-therefore 8 cycles, and every collision-free bundle sees exactly that latency.
+the channel processor samples them at edge R + 8 + g. The latency of a collision-free bundle
+is therefore always 8 cycles.
 
 ``req_ready`` is computed from the bundle at the pins. It is low at edges R+1 to R+k-1 and high
-at edge R+k if the state is still RUN, so a bundle that needs k issue cycles blocks the port for
-k-1 cycles and the next bundle is never delayed by an earlier one. Without collisions a bundle
-can be accepted at every edge, which sustains one sample per lane per cycle.
+at edge R+k if the state is still RUN. A bundle that needs k issue cycles therefore blocks the
+port for k-1 cycles, and the next bundle is not delayed by an earlier one. Without collisions a
+bundle can be accepted at every edge, which sustains one sample per lane per cycle.
 
 Outputs of one lane stay in request order.
 
 Read meets write
 ~~~~~~~~~~~~~~~~
 
-A request in group g accepted at edge R reads its bank at SRAM edge R+2+g. It returns the
-frame whose write is latched at the same edge or earlier. So the frame accepted at edge F is
-readable by a group-0 request accepted at edge F+8 or later. A read latched at the same edge as
-the write of the same word returns the new word, by forwarding, without a stall. A request for a
-time index with no write latched since the last entry into RUN returns 0 with ``rec_valid``
-high. After the store wraps, a time index returns its most recent frame, the one 4,096 frames
-earlier until the new one is readable.
+A request in group g accepted at edge R reads its bank at SRAM edge R+2+g. It returns the frame
+whose write is latched at the same edge or earlier. The frame accepted at edge F is therefore
+readable by a group-0 request accepted at edge F+8 or later. A read latched at the same edge as the
+write of the same word returns the new word, by forwarding, without a stall. A request for a time
+index with no write latched since the last entry into RUN returns 0 with ``rec_valid`` high. After
+the store wraps, a time index returns its most recent frame, the one 4,096 frames earlier until the
+new one is readable.
 
 Control states
 --------------
@@ -289,8 +289,8 @@ The sample-side state is Gray coded and readable in STATUS.
      - nothing
      - every accepted frame is written and every accepted request has returned: to STOPPED
 
-ENABLE is acted on only in STOPPED, RUN and at the end of LOAD, so any sequence of CTRL writes
-is safe. Software waits for STATUS to show RUN or STOPPED. On entry into RUN the write time
+Because ENABLE is acted on only in STOPPED, RUN and at the end of LOAD, any sequence of CTRL
+writes is safe. Software waits for STATUS to show RUN or STOPPED. On entry into RUN the write time
 index and the written count are 0, and the active weights and R are those loaded in the LOAD
 just completed.
 
@@ -307,7 +307,7 @@ two-stage synchronizer. In LOAD the sample side
 #. waits until the grant it sees is low, then two more cycles so that an ENABLE change made by
    the same event (a fabric reset) has crossed, and leaves LOAD.
 
-A request is never withdrawn except by a sample reset. The fabric side raises the grant when it
+A request is withdrawn only by a sample reset. The fabric side raises the grant when it
 sees the request, at an edge where no AHB write is in its data phase, and drops it when it sees
 the request low. While the grant is high, every AHB write is held in its data phase with
 ``ahb_hreadyout`` low, and completes after the grant has fallen. Reads are not held.
@@ -315,12 +315,12 @@ the request low. While the grant is high, every AHB write is held in its data ph
 Register map
 ------------
 
-AHB-Lite slave in the ``clk_fabric`` domain. Transfers with HTRANS NONSEQ or SEQ, HSEL and
-HREADY high are taken. IDLE and BUSY are ignored. HRESP is always OKAY. Sizes are byte,
-halfword and word (HSIZE above 2 acts as a word), on little-endian byte lanes by
-HADDR[1:0]. Writes take effect at the end of their data phase. A read returns the register
-value at the end of its data phase, so a read right after a write returns the new value. There
-are no wait states except those of the load handshake.
+The registers sit behind an AHB-Lite slave in the ``clk_fabric`` domain. Transfers with HTRANS
+NONSEQ or SEQ, HSEL and HREADY high are taken. IDLE and BUSY are ignored. HRESP is always OKAY.
+Sizes are byte, halfword and word (HSIZE above 2 acts as a word), on little-endian byte lanes by
+HADDR[1:0]. Writes take effect at the end of their data phase. A read returns the register value at
+the end of its data phase, so a read right after a write returns the new value. There are no wait
+states except those of the load handshake.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +357,7 @@ are no wait states except those of the load handshake.
      -
      -
 
-Unused bits read 0. STATUS resets to STATE = 00 and SRESET_SEEN = 0 on a fabric reset; SRESET
+Unused bits read 0. STATUS resets to STATE = 00 and SRESET_SEEN = 0 on a fabric reset. SRESET
 follows the sample reset. While SRESET is 1, ENABLE is held at 0 and writes of 1 to it are
 lost. The staging weights and RSHIFT take effect at the next LOAD. Writes in RUN are accepted
 into staging.
@@ -385,7 +385,7 @@ Resets
 ``rst_sample_n`` is asserted asynchronously and released through a two-stage synchronizer, so
 the sample side leaves reset at the second or third ``clk_sample`` edge after the pin rises.
 In ``test_mode`` the pin drives the reset directly. The fabric side sees the sample reset
-through its own synchronizer, clears ENABLE and sets SRESET_SEEN. The 100 ns minimum
+through a separate synchronizer, clears ENABLE and sets SRESET_SEEN. The 100 ns minimum
 (4 ``clk_fabric`` cycles) ensures that this is seen. Software then rewrites the staging it
 wants and sets ENABLE again, so the store never restarts with a half-written matrix.
 
@@ -398,11 +398,11 @@ A fabric reset alone clears ENABLE. The sample side sees it two or three cycles 
   ``rst_fabric_n`` falls. They are served normally with the unchanged active weights, then the
   state goes through DRAIN to STOPPED.
 * In LOAD, the grant falls with the reset. The sample side waits two cycles after it sees the
-  grant low, sees ENABLE low and goes to STOPPED. It never enters RUN, even if the active copy
+  grant low, sees ENABLE low and goes to STOPPED. It does not enter RUN, even if the active copy
   was loaded from staging that the reset was clearing.
 * In DRAIN or STOPPED nothing changes beyond the state going to, or staying at, STOPPED.
 
-No port accepts a transfer while the logic behind it is in reset: ``cap_ready`` and
+No port accepts a transfer while the logic behind it is in reset. ``cap_ready`` and
 ``req_ready`` are low during a sample reset and stay low until RUN, and the AHB slave takes no
 transfer during a fabric reset.
 
@@ -410,19 +410,19 @@ Reset cases in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each reset case is covered by a testbench run, named below by its plusargs. The bench compares
-the ports with its own model of this specification, including the value of every returned
-sample. Except in ``ahb``, a frame and a request bundle are offered in every cycle, so a reset
-always falls in mid-traffic and a frame and a bundle are offered in the first cycle after every
-release. In ``sreset``, ``freset`` and the sweeps of ``resets`` every lane asks in every
+the ports with its own model of this specification, including the value of each returned
+sample. Except in ``ahb``, a frame and a request bundle are offered in each cycle. A reset
+therefore always falls in mid-traffic, and a frame and a bundle are offered in the first cycle
+after each release. In ``sreset``, ``freset`` and the sweeps of ``resets`` all lanes ask in each
 bundle.
 
-The bench measures every reset pulse it applies. A run fails on a sample reset shorter than
+The bench measures each reset pulse it applies. A run fails on a sample reset shorter than
 100 ns or a fabric reset with fewer than two ``clk_fabric`` edges. A pulse that exceeds the
-minimum by less than one cycle of its own clock counts as a reset at the minimum length, and
+minimum by less than one cycle of its clock counts as a reset at the minimum length, and
 ``resets`` fails unless every sweep point below was one. ``+reset_early=1`` releases each
 pulse one cycle early (the long power-on reset of the other runs is left as it is), and
 ``sreset``, ``freset``, ``both`` and ``resets`` then fail on the length check. The ports alone
-do not show a shortened fabric reset, because every fabric flip-flop resets asynchronously.
+do not show a shortened fabric reset, because all fabric flip-flops reset asynchronously.
 
 .. list-table::
    :header-rows: 1
@@ -537,5 +537,5 @@ Test modes
 ----------
 
 In ``shift`` mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 20 MHz and the eight
-chains shift. The SRAM chip selects are held inactive while ``scan_en`` is high. Every clock
-gate is opened by ``scan_en``. In ``func`` mode both are 0.
+chains shift. The SRAM chip selects are held inactive while ``scan_en`` is high. All clock
+gates are opened by ``scan_en``. In ``func`` mode both are 0.

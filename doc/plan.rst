@@ -46,7 +46,7 @@ Clocks and resets
      - both clocks at 20 MHz
      - ``scan_en`` = 1, ``test_mode`` = 1 by case analysis
 
-The clocks are never timed against each other. Every crossing carries a 12.5 ns
+The clocks are not timed against each other. Each crossing carries a 12.5 ns
 ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, and no clock group is used.
 The crossings are:
 
@@ -60,7 +60,8 @@ The crossings are:
 Units
 -----
 
-One module per file, prefix ``ccs_``. SRAMs, clock gates and synchronizers sit behind wrappers.
+Each file holds one module, named with the prefix ``ccs_``. SRAMs, clock gates and
+synchronizers sit behind wrappers.
 
 .. list-table::
    :header-rows: 1
@@ -151,10 +152,10 @@ the lane's issue group.
    * - R+8+g
      - the channel processor samples ``rec_valid``
 
-The readback latency is therefore 8 cycles against the requirement's 9, with one stage left in
-reserve for transport if placed timing asks for it. The channel's weights are selected from
-the request's channel tag during edges R+2 to R+4, so that the lane's first arithmetic stage
-has them in a register.
+The readback latency is therefore 8 cycles against the required 9, which leaves one stage in
+reserve for transport if placed timing needs it. The weights of the channel are selected from
+the channel tag of the request during edges R+2 to R+4, so that the first arithmetic stage of
+the lane has them in a register.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -164,17 +165,17 @@ clock-to-output of a scan flip-flop, about 0.3 ns to its setup through the scan 
 5% of the remainder to derating. That leaves about 10.8 ns for logic and wire, which is about
 nine full-adder delays at 1.2 ns each. The stages are cut for seven, so that wire has room.
 
-* Capture inputs arrive 5.0 ns into the cycle, which leaves 6.6 ns to the frame register, so
-  it sits at the pins with only the accept gate in front.
+* Capture inputs arrive 5.0 ns into the cycle, which leaves 6.6 ns to the frame register. The
+  register sits at the pins with only the accept gate in front.
 * Requests arrive 5.6 ns in, which leaves 6.0 ns for the request register and the collision
   compare that sets the next ``req_ready``.
-* Outputs leave 5.0 ns for the chip, so every output comes straight from a flip-flop near
+* Outputs leave 5.0 ns for the chip, and each output comes straight from a flip-flop near
   its pin.
 * The SRAM gives read data about 0.5 ns after the falling edge on its typical-only view, plus
-  10% derate, which leaves about 5 ns of wire to the bank read register, so that register sits
-  against the macro's read-data edge.
+  10% derate. That leaves about 5 ns of wire to the bank read register, which is placed
+  against the read-data edge of the macro.
 * The longest hop, from a bank read register to the outermost lane, is about 2.5 mm plus an
-  8:1 select, about 4 ns at ss with repeaters, in one full stage.
+  8:1 select. It takes about 4 ns at ss with repeaters and is given one full stage.
 * The SRAM address and mask pins carry a 0.04 ns slew limit that no cell meets. They are held
   to the block limit of 1.0 ns in the SDC and listed as macro pin exceptions.
 
@@ -192,7 +193,7 @@ plus 25% for taps, scan, clock tree and repair, which gives a die of 3,459.84 x 
 a core of 3,415.96 x 1,708.16 um (run r02). The placed design fills 44.75% of it. The numbers
 below are written for the trial core and scale with the width.
 
-The RTL is frozen, and with it the outline, the band grid and the macro places of run r06,
+The RTL is frozen, and with it the outline, the band grid and the macro positions of run r06,
 which routed at 45.63% utilization (taps, clock, repair buffers and antenna diodes included):
 
 .. list-table::
@@ -217,14 +218,14 @@ otherwise. After freeze an RTL change needs a reason from a report, a review or 
 named in its commit.
 
 Reserved met4 bands
-   A quarter of the width is reserved in five bands' worth of W/20 (174 um) at a pitch of W/5
-   (696 um), symmetric about the centre, so the core edges carry half bands of 87 um. That
+   A quarter of the width, five band widths of W/20 (174 um), is reserved at a pitch of W/5
+   (696 um) symmetric about the centre. The core edges carry half bands of 87 um. That
    leaves five spaces of 3W/20 (522 um) centred at 348, 1,044, 1,740, 2,436 and 3,132 um.
-   Bands are met4 routing obstructions over the full core height, on the met4 track grid.
+   Bands are met4 routing obstructions over the full die height, on the met4 track grid.
    Cells may be placed under a band, and met1 to met3 cross it freely.
 
 Macros
-   The SRAM obstructs met4 over most of its width, so no macro may cross a band. Each macro
+   Because the SRAM obstructs met4 over most of its width, no macro may cross a band. Each macro
    is rotated a quarter turn (416.54 um wide, 683.1 um tall), which puts its data pins on the
    long vertical sides and its control pins on the short horizontal sides. Two rows of four
    stand in the four outer spaces, each leaving 105 um for pin access beside the macro. The
@@ -237,8 +238,8 @@ Macros
 Macro edges
    Global route blocks every track of a gcell (15 met2 tracks, 6.9 um) that a macro
    obstruction touches. A cell in a gcell that straddles a macro edge then has no track out
-   of it, so hard placement blockages cover each straddled gcell along every macro edge, and
-   the taps under them are removed.
+   of it. Hard placement blockages therefore cover each straddled gcell along each macro edge,
+   and the taps under them are removed.
 
 Logic
    The north band holds the configuration at its west end near its pins, the capture
@@ -248,7 +249,7 @@ Logic
    inner columns along its sides.
 
 Pins
-   The north edge carries the channel processor's pin order (``doc/pin_order.csv``): the
+   The north edge carries the pin order of the channel processor (``doc/pin_order.csv``): the
    capture bus with channel 0 westmost, then ``req_ready``, then the request and
    reconstruction buses grouped by lane. The west edge carries AHB, clocks, resets, test and
    scan pins on met3.
@@ -289,10 +290,10 @@ local trees below it.
      - from the net that feeds the H-tree root
 
 Every level of the H-tree from the root to a tap has the same wire length and the same
-number of buffers, so the taps are balanced by construction. The local trees differ in depth
-with their register count, and the SRAM branch is shorter, so each leaf driver whose
-registers arrive early gets delay cells (``clkdlybuf4s25_1``, whose ss to ff ratio matches the
-tree's) and a trim buffer ahead of it, up to the 99th percentile of the arrivals at ss. This
+number of buffers. The taps are balanced by construction. The local trees differ in
+depth with their register count, and the SRAM branch is shorter. Each leaf driver whose registers
+arrive early gets delay cells (``clkdlybuf4s25_1``, whose ss to ff ratio matches that
+of the tree) and a trim buffer ahead of it, up to the 99th percentile of the arrivals at ss. This
 is done on placement estimates at the clock tree and again on global-route parasitics before
 detailed routing. Clock wires are estimated with the mean resistance and capacitance of met3
 and met4, the layers that the trunk nets are given. A leaf driver whose worst clock pin is
@@ -300,12 +301,15 @@ over 0.20 ns at ss (150 ps at tt with margin) is resized or split in two. On the
 database the ECO splits any clock net whose extracted slew at ss is over 0.75 ns, since the
 router can leave met3 and met4 on long nets with many loads.
 
-In run r15, measured by the sign-off command on extracted parasitics, the port registers sit
-within 0.364 ns of the ``clk_sample`` mean and 0.441 ns of the ``clk_fabric`` mean at ss, the
-worst register clock pin slew at tt is 126.3 ps, the ``clk_sample`` latency at the port
-registers is 5.77 ns at ss, and the command's clock skew figure is 1.01 ns at ss.
+In run r15 the sign-off command measured these figures on extracted parasitics:
 
-Every buffer of the designed top stands outside the met4 bands, and every other cell on a
+* port registers within 0.364 ns of the ``clk_sample`` mean and 0.441 ns of the ``clk_fabric``
+  mean at ss,
+* worst register clock pin slew of 126.3 ps at tt,
+* ``clk_sample`` latency at the port registers of 5.77 ns at ss,
+* clock skew, as the command reports it, of 1.01 ns at ss.
+
+All buffers of the designed top stand outside the met4 bands, and any other cell on a
 trunk net is moved out of them, so that trunk nets can step vertically on met4 at either end.
 Trunk nets cross the bands on met3. Port budgets are
 read again once the tree is built and again after the balance at global route, since they
@@ -357,7 +361,7 @@ restrictions. The routed block is measured against each one for the DFM table.
      - power grid, layer range
      - non-supply shapes on met5 (zero)
    * - A quarter of met4 tracks reserved in evenly spaced bands
-     - met4 obstructions over the full core height, macros between bands
+     - met4 obstructions over the full die height, macros between bands
      - band share of met4 tracks, and block met4 shapes inside a band (zero)
    * - Clock nets above the leaf buffers on met3 and met4
      - layer range on the trunk nets before clock routing
@@ -374,12 +378,12 @@ Power
 
 Static IR drop must stay within 3% on each rail, with 4 mW for each SRAM. The grid has met1
 rails, met4 straps between the bands, met5 straps over the whole block, and block supply pins
-on met5. The met5 straps also drop onto the SRAMs' met4 supply pins, which run along the
-macros' short sides once rotated.
+on met5. The met5 straps also drop onto the met4 supply pins of the SRAMs, which run along the
+short sides of the rotated macros.
 
 Test
 ----
 
-Full scan with eight chains, all flip-flops scan flip-flops, and no chain crossing domains.
-The fabric domain is chain 0 and the sample domain is split into seven balanced chains. No
-chain ends on a synchronizer's first stage. Clock gates take SCE from ``scan_en``.
+The block has full scan with eight chains. All flip-flops are scan flip-flops, and no chain
+crosses domains. The fabric domain is chain 0 and the sample domain is split into seven balanced
+chains. No chain ends on the first stage of a synchronizer. Clock gates take SCE from ``scan_en``.

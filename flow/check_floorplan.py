@@ -1,6 +1,5 @@
 import argparse
 import csv
-import math
 import os
 import re
 import sys
@@ -158,7 +157,6 @@ class Check:
 
     def _wire_boxes(self, wire):
         found = []
-        import odb
         path = odb.dbWirePath()
         step = odb.dbWirePathShape()
         paths = odb.dbWirePathItr()

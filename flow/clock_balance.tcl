@@ -1,8 +1,6 @@
 # CLOCK LOAD SPLIT
 # A driver's loads are split in two halves along the longer side, each behind
 # a largest clock buffer at its centre, so that both drive and wire shrink.
-# The buffers are named PREFIX_N, N counted in the global COUNTER. Returns
-# the number of buffers added.
 proc split_clock_loads {driver prefix counter} {
   set largest [lindex $::env(CTS_BUFFERS) end]
   set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
@@ -75,6 +73,7 @@ proc repair_leaf_slew {{resize 1}} {
   puts "leaf slew: [llength $resized] drivers resized, $buffered buffered"
   return [expr {[llength $resized] + $buffered}]
 }
+
 # ROUTED CLOCK NET SLEW
 # On extracted parasitics a clock net whose detailed route left met3 and met4
 # can be far slower than its estimate: in r10 clktop_clk_sample_7_net12991

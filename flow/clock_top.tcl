@@ -1,10 +1,3 @@
-# A clock's top levels are built from the floorplan before the tree builder
-# runs: a trunk of repeaters from the port buffer to the centre of the clock's
-# registers, then an H-tree over their bounding box, split along the longer
-# side at each level, so that every tap sits at the same buffer depth and the
-# same wire length from the root. The builder then grows a tree under each
-# tap net and under each clock gate's output.
-
 proc clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {

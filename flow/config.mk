@@ -111,14 +111,13 @@ export EDGE_FENCE_WIDTH := 0.45
 export EDGE_FENCE_GAP := 0.5
 # ECO: route sessions, each after a net without pin access lost its wire
 export ECO_ROUTE_TRIES := 4
-# ECO: slew and load repair margins on extracted parasitics (percent below
-# the limit; r10 had nets at 0.95 to 1.0 ns of the 1.0 ns limit that the
-# ECO's new wires pushed over), the routed clock net slew at ss above which
-# a clock net's loads are split (ns), and the antenna rounds (one left 3
-# nets in r10)
+# ECO repair margins on extracted parasitics, in percent below the limit,
+# because the new ECO wires pushed r10 nets at 0.95 to 1.0 ns over the limit
 export ECO_SLEW_MARGIN := 10
 export ECO_CAP_MARGIN := 10
+# routed clock slew at ss above which a clock net's loads are split (ns)
 export ECO_CLOCK_SLEW := 0.75
+# one antenna round left 3 nets in r10
 export ECO_ANTENNA_ROUNDS := 3
 # ECO: rounds of repair and route at most; a later round repairs the nets
 # that the router laid longer beside the cells of the round before (r13: 25

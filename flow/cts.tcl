@@ -198,7 +198,7 @@ keep_clock_cells_out_of_bands
 
 # ELECTRICAL REPAIR
 # Both modes hold scan_en and test_mode by case analysis, so placement left
-# their nets unbuffered (scan_en drives 3,221 pins, 87 ns of slew at ss).
+# their nets unbuffered (scan_en drives every scan flip-flop and clock gate).
 # They are repaired with the case analysis removed.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
@@ -206,7 +206,7 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # One tie cell drove all 32 SRAM write masks and a synchronizer input across
-# the die (3.7 ns of slew); each load gets a tie cell of its own.
+# the die, so each load gets a tie cell of its own.
 repair_tie_fanout $::env(TIE_CELL)/HI
 repair_tie_fanout $::env(TIE_CELL)/LO
 detailed_placement

@@ -1,9 +1,6 @@
-# Trunk nets may use met3 and met4 only, and a band has no met4, so a trunk
-# pin under a band asks for vertical met4 where there is none: global route
-# saw 795 met4 overflows at 30 iterations, and 2 with clocks on met1 to met4.
-# Every cell on a trunk net is moved out of its band to the side with more
-# room, spread over a strip of up to 60 um in the order it had inside the
-# band, so that no single column takes them all; the caller legalizes.
+# A band has no met4, so a trunk cell inside one cannot reach its met3-met4
+# net. Such cells are moved beside the band, spread over up to 60 um in their
+# old order, and the caller legalizes.
 proc clock_cells_out_of_bands {{lock 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

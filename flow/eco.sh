@@ -4,16 +4,10 @@ flow=$(dirname "$0")
 reports=$FLOW_DIR/reports
 logs=$FLOW_DIR/logs
 
-# ECO rounds on the routed database. Round 1 repairs 4_route.odb; each later
-# round repairs the routed result of the round before, since the detailed
-# router lays some nets beside the new cells longer than before (r13: 25
-# slew pins at ss on such nets). A round extracts its input at ss and ff, each
-# corner in a session of its own, repairs (eco.tcl), gives the untouched nets
-# their routed guides back (eco_guides.py) and routes the changed nets
-# (eco_route.sh). A later round that finds no pin over a limit and no negative
-# slack exits with code 4, and its input is the result. At most ECO_ROUNDS
-# rounds run; 5_eco.odb is the last routed result and reports/5_eco.rpt
-# holds every round's report, the last round's counts unindented.
+# ECO ROUNDS
+# A later round repairs the nets that the router laid longer beside the new
+# cells of the round before (25 slew pins at ss in r13). A round that finds
+# nothing to repair exits with code 4, and its input is the result.
 rm -f "$FLOW_DIR/5_eco.odb" "$reports/5_eco.rpt" "$FLOW_DIR"/5_eco_[0-9]*
 input=4_route
 summary=$reports/5_eco_rounds.txt

@@ -1,7 +1,5 @@
 set flow [file dirname [info script]]
 source $flow/corners.tcl
-# One round reads the routed database ECO_IN and writes ECO_OUT's repaired
-# database; ECO_ROUND counts the rounds (flow/eco.sh).
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 read_db $::env(FLOW_DIR)/$eco_in.odb
@@ -129,7 +127,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Nets created by the repair have no parasitics in this session (EST-0027),
-# so their new drivers were sized for no wire. In r07 a clkbuf_1 so chosen
+# so their new drivers were sized for no wire. In the r06 ECO trial a clkbuf_1 so chosen
 # drove 0.14 pF of routed wire at 2.5 ns slew. One more repair_design on
 # placement estimates, which cover every net, upsizes them.
 estimate_parasitics -placement

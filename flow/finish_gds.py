@@ -4,8 +4,6 @@ import sys
 
 import pya
 
-# klayout -b -r flow/finish_gds.py -rd def=DEF -rd out=GDS -rd report=RPT
-
 VIA_PREFIX = "VIA_"
 # GDS datatype of drawn routing on met1 to met5 in the kit's map
 ROUTING_LAYERS = [(68, 20), (69, 20), (70, 20), (71, 20), (72, 20)]

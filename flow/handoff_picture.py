@@ -3,8 +3,6 @@ import sys
 
 import pya
 
-# klayout -b -r flow/handoff_picture.py -rd lef=LEF -rd out=PNG
-
 # LAYERS
 # Obstructions on met1 to met3 cover the whole block and would hide the
 # bands, so only met4 obstructions, pins and the outline are drawn.

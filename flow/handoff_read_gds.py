@@ -4,8 +4,6 @@ import sys
 
 import pya
 
-# klayout -b -r flow/handoff_read_gds.py -rd gds=GDS -rd design=NAME -rd outline=outline.json -rd sram=MASTER
-
 
 def fail(message):
     print(f"handoff_read_gds: {message}")

@@ -1,5 +1,3 @@
-# sta -no_init -exit flow/handoff_read_lib.tcl, with VIEW, CORNER_NAME, DESIGN,
-# PIN_ORDER and WRAPPER in the environment
 proc fail {message} {
   puts "handoff_read_lib: $message"
   exit 1

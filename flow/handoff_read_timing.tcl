@@ -1,5 +1,3 @@
-# sta -no_init -exit flow/handoff_read_timing.tcl, with LIBERTY, SRAM_LIB_VIEW,
-# NETLIST, DESIGN, optionally PHYSICAL_CELLS, and SDC with SPEF, in the environment
 proc fail {message} {
   puts "handoff_read_timing: $message"
   exit 1

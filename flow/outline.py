@@ -3,12 +3,7 @@ import json
 import math
 import os
 
-import odb
 from openroad import Design, Tech
-
-
-def snap_down(value, grid):
-    return math.floor(value / grid + 1e-9) * grid
 
 
 def snap_up(value, grid):

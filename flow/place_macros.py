@@ -204,7 +204,7 @@ def main():
     # EDGE BLOCKAGES
     # Global route blocks every track of a gcell that a macro obstruction
     # touches, so a cell in a gcell that straddles a macro edge has no track
-    # out of it: 11 overflows of capacity 0 above the lower row. Cells are kept
+    # out of it (run r03, overflows of capacity 0 above the lower row). Cells are kept
     # out of the straddled gcells, from the edge to the next gcell boundary.
     gcell = GCELL_TRACKS * tech.getDB().getTech().findLayer("met2").getPitch() / dbu
     die = block.getDieArea()

@@ -187,15 +187,10 @@ foreach entry $placed {
 }
 
 # LEGALIZATION
-# The whole design is legalized once here, and the drivers are then held
-# FIRM so that every later legalization places around them. The short net
-# at the SRAM pin is dont_touch, which keeps repair from buffering it or
-# removing the driver. A dout1 buffer is dont_touch as well, because
-# repair would upsize it for its long net, and a FIRM cell that grows can
-# leave its row. An input buffer stays free: repair_design stops (RSZ-3006)
-# on a dont_touch load of a net that it buffers, and nothing upsizes a
-# buffer into one SRAM pin. global_connect skips dont_touch cells, so the
-# supply goes on first.
+# Drivers are held FIRM and their nets at the SRAM pins are dont_touch. A
+# dout1 buffer is dont_touch as well, because an upsized FIRM cell can leave
+# its row. Input buffers stay free to avoid RSZ-3006 in repair_design.
+# global_connect skips dont_touch cells, so it runs first.
 detailed_placement
 global_connect
 set distance 0

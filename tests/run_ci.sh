@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs the landing checks in order and stops at the first failure.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Runs every part even after a failure, and fails at the end if any part did.
-set -uo pipefail
+set -uo pipefail  # no -e: every part runs, and the summary decides
 cd "$(dirname "$0")/.."
 
 flow=${FLOW_DIR:-build/flow}

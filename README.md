@@ -11,17 +11,23 @@ is hardened flat as one level, `nerine_ccs`, with our own Yosys and OpenROAD sta
 
 ![Routed nerine_ccs: eight SRAMs between the reserved met4 bands, logic in the north band and the centre spine](runs/nerine_ccs_routed.png)
 
-**Status: signed off by the sign-off command; one DFM rule of the specification is missed.** The
-figures below come from run r15: one `SIGNOFF_ARGS=--record make signoff` on 8 threads from an
-empty build folder, in a clean checkout of commit d901292. The sign-off command gave SIGNOFF
-PASS with 29 checks passed (lock, frozen, levels, faults and record not applicable: no copy of
-the locked limits stood beside that checkout, nothing is frozen or levelled, no fault is listed,
-and the run wrote its figures with `--record`). Of the own checks the scan shift simulation, the
-four-state check and the floorplan check pass, and the DFM table fails one row: clock nets above
-the leaf buffers on met3 and met4 (3,048 met1 and met2 segments over 2 um on trunk nets). That
-miss stands in `signoff/pending` with its figure, cause and attempts. `signoff run --release` on
-r15's build gave SIGNOFF PASS with 31 checks passed. Release 1.0 is not tagged yet. Runs are
-listed in `runs/runs.rst`.
+**Release 1.0. The sign-off command passes, and one DFM rule of the specification is missed,
+so the block is not signed off at every target.** The missed rule is the one that puts clock
+nets above the leaf buffers on met3 and met4: the trunk nets still carry 3,048 met1 and met2
+segments over 2 um. It stands in `signoff/pending` with its figure, cause and attempts.
+
+The figures below come from run r15: one `SIGNOFF_ARGS=--record make signoff` on 8 threads
+from an empty build folder, in a clean checkout of commit d901292. The RTL, constraints and
+sign-off configuration of this release are those of d901292. Since then the flow scripts have
+changed only in comments and unused code, and documents, run records, the pending list and the
+record of figures have been brought up to date. The sign-off command gave SIGNOFF PASS
+with 29 checks passed (lock, frozen, levels, faults and record not applicable: no copy of the
+locked limits stood beside that checkout, nothing is frozen or levelled, no fault is listed,
+and the run wrote its figures with `--record`). Of the own checks the scan shift simulation,
+the four-state check and the floorplan check pass, and the DFM table fails the clock trunk
+row. `signoff run --release` on r15's build gave SIGNOFF PASS with 31 checks passed. The
+release is tagged `v1.0`. Its release run, one `make signoff` from an empty build folder at the
+tagged commit, joins the runs in `runs/runs.rst` once it has ended.
 
 ## Targets and results
 
@@ -102,8 +108,6 @@ Open:
 - The two settle cycles at the end of LOAD cannot be shown to matter in zero-delay simulation,
   because ENABLE and the grant cross with equal synchronizer depth there.
 - The DRC deck treats the SRAM as a black box and did not check density.
-- Release 1.0 is not tagged: it needs one `make signoff` at the release commit, whose README
-  names it. `signoff run --release` passed on r15's build (d901292).
 
 ## Running
 

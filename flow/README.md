@@ -1,9 +1,9 @@
 # Physical design flow of nerine_ccs
 
-The flow takes the RTL in `rtl/` through synthesis, floorplan, global placement and detailed
-placement with timing repair on sky130hd. It is our own Yosys script and our own OpenROAD Tcl
-stages, with Python on OpenDB for the outline, macros, pins and scan replacement. Every setting
-lives in `flow/config.mk`, grouped by stage. Outputs go to `build/synth/` and `build/flow/`.
+The flow takes the RTL in `rtl/` through synthesis, floorplan, placement, clock tree, routing,
+the routed ECO and finish to GDS and the hand-off views on sky130hd. It consists of a custom
+Yosys script and custom OpenROAD Tcl stages, with Python on OpenDB for the outline, macros,
+pins and scan replacement. All settings are in `flow/config.mk`, grouped by stage. Outputs go to `build/synth/` and `build/flow/`.
 
 ## Running
 
@@ -18,41 +18,41 @@ lives in `flow/config.mk`, grouped by stage. Outputs go to `build/synth/` and `b
 | `make eco` | `build/flow/5_eco.odb`, `reports/5_eco.rpt` | rounds of extraction, repair and detailed route of the changed nets from `4_route.odb`, the ECO check |
 | `make finish` | `build/flow/6_final.odb`, `.def`, `.gds`, SPEF per corner | write-out, extraction, GDS stream, timing on the SPEF |
 | `make handoff` | `build/handoff/` | abstract, netlists, Liberty and SPEF per corner, SDC, GDS, each read back |
-| `make signoff` | `build/signoff/summary.txt` | everything through `make finish` and `make handoff`, then the sign-off command and our own checks |
+| `make signoff` | `build/signoff/summary.txt` | everything through `make finish` and `make handoff`, then the sign-off command and our checks |
 
 `LANES` is set on the command line (`make place LANES=5`). Every OpenROAD run uses 8 threads.
-A stage reruns only when the content of its inputs changes: `build/flow/stamps/STAGE.sum` holds
+A stage reruns only when the content of its inputs changes. `build/flow/stamps/STAGE.sum` holds
 the hashes of the stage's scripts, RTL, SDC and pin order and the values of its settings, and is
 rewritten only when one of them differs. Each stage starts from the database of the stage
 before it, so a fresh checkout with an existing `build/` does no work.
 
-Reports land in `build/flow/reports/`: timing per clock (`*_timing.rpt`), the worst paths at
+Reports are written to `build/flow/reports/`: timing per clock (`*_timing.rpt`), the worst paths at
 ss and ff (`*_setup.rpt`, `*_hold.rpt`), area and utilization (`*_area.rpt`), cell usage and the
 layout pictures `1_floorplan.png` and `2_place.png`.
 
 ## Synthesis
 
 Yosys reads the SystemVerilog with `read_slang`, keeps the SRAM a black box from its Liberty,
-and flattens. The generic `abc` pass is skipped and no adder map is used; ABC maps for delay
+and flattens. The generic `abc` pass is skipped and no adder map is used. ABC maps for delay
 at the 12.5 ns period with the slow Liberty. Flip-flops are named after the nets they drive
 (`splitnets`, then `rename -wire` before `dfflibmap`), so register names survive for equivalence
-checking. Flops map only to dfxtp, dfrtp and dfstp, whose scan twins keep the same pins. Tie-offs
-use conb_1, and the platform's probe and lpflow cells are never used.
+checking. Flops map only to dfxtp, dfrtp and dfstp, whose scan equivalents keep the same pins.
+Tie-offs use conb_1, and the probe and lpflow cells of the platform are not used.
 
 | LANES | Cells at synthesis | Cell area um2 | Placed cells (estimate) |
 |---|---|---|---|
 | 3 | 27,992 | 191,191 | 32,300 |
-| 4 | 30,762 | 210,711 | 35,447 (placed) |
+| 4 | 30,762 | 210,711 | 35,447 (placed, r01) |
 | 5 | 34,229 | 231,497 | 39,400 |
 | 6 | 37,871 | 253,941 | 43,600 |
 
 Placement added 15% to the count at LANES = 4 (port buffers, repair buffers and hold
-buffers; taps are not counted), so LANES = 4 comes nearest to 36,000 placed cells.
+buffers, with taps not counted). LANES = 4 therefore comes nearest to 36,000 placed cells.
 
 ## Floorplan
 
-Every flop is first replaced by its scan twin (`scan_replace.py`): SCE goes to `scan_en` and
-SCD loops back to the flop's own Q until the chains are stitched after global placement.
+Each flop is first replaced by its scan equivalent (`scan_replace.py`). SCE goes to `scan_en`,
+and SCD loops back to the Q of the same flop until the chains are stitched after global placement.
 
 The core area follows from the scan netlist's cell area A_c, a growth of 25% for the clock tree
 and repair buffers, the tap share t (one tap cell every two tap distances on each row) and the
@@ -61,8 +61,8 @@ macro area A_m, at a utilization U of 45%:
     A_core = (1.25 A_c + (1 - t) A_m) / (U - t)
 
 Die and core are both 2:1 with the long edge north. The side margins are twice the top and
-bottom ones (10.88 um, four rows), so both keep the ratio. The core's left edge and width sit on
-the met4 track pitch (0.92 um) and its height on whole rows. At LANES = 4:
+bottom ones (10.88 um, four rows), so both keep the ratio. The left edge and width of the core
+sit on the met4 track pitch (0.92 um) and its height on whole rows. At LANES = 4:
 
 | Item | Value |
 |---|---|
@@ -75,10 +75,10 @@ the met4 track pitch (0.92 um) and its height on whole rows. At LANES = 4:
 ### Met4 bands
 
 A quarter of the met4 tracks is reserved for chip routing. The band pitch is W/5 and a full
-band is W/20 wide, rounded up to whole tracks; the edge bands are halves and reach out to the
+band is W/20 wide, rounded up to whole tracks. The edge bands are halves and reach out to the
 die edge. Band edges fall halfway between met4 tracks, so each band holds whole tracks. Each band
 is a met4 obstruction over the full die height. At LANES = 4 the full bands are 171.12 um (186
-tracks) on a 683.19 um pitch, and 25.05% of the core's met4 tracks are reserved.
+tracks) on a 683.19 um pitch, and 25.05% of the met4 tracks of the core are reserved.
 
 | Band | x from | x to |
 |---|---|---|
@@ -95,22 +95,22 @@ The centre space (1,473.84 to 1,986.28 um) stays free as the logic spine.
 
 `place_macros.py` finds the macros by query, reads the side of each pin from the master, and
 picks the quarter turn that puts dout1 toward the spine and the write port's controls (clk0
-side) to the north. Each macro is centred in its space, leaving 47.5 um of pin access on either
+side) to the north. Each macro is centred in its space, leaving 47.7 um of pin access on either
 long side. The rows are placed with their top edges 0.8 um above a multiple of 6.9 um, which left
-a south channel of 38.2 um and a channel of 62.1 um between the rows, and a north logic band of
-241.6 um. Bank b goes to row b / 4 (north row first) and column b mod 4 from the west; the bank
+a south channel of 38.2 um and a channel of 62.2 um between the rows, and a north logic band of
+241.6 um. Bank b goes to row b / 4 (north row first) and column b mod 4 from the west. The bank
 index is the only index in the instance path.
 
 | Bank | Orientation | x | y |
 |---|---|---|---|
-| 0 | R270 | 155.48 | 794.30 |
-| 1 | R270 | 838.58 | 794.30 |
-| 2 | MYR90 | 2,204.78 | 794.30 |
-| 3 | MYR90 | 2,887.88 | 794.30 |
-| 4 | R270 | 155.48 | 49.10 |
-| 5 | R270 | 838.58 | 49.10 |
-| 6 | MYR90 | 2,204.78 | 49.10 |
-| 7 | MYR90 | 2,887.88 | 49.10 |
+| 0 | R270 | 155.36 | 794.39 |
+| 1 | R270 | 838.46 | 794.39 |
+| 2 | MYR90 | 2,204.66 | 794.39 |
+| 3 | MYR90 | 2,887.76 | 794.39 |
+| 4 | R270 | 155.36 | 49.11 |
+| 5 | R270 | 838.46 | 49.11 |
+| 6 | MYR90 | 2,204.66 | 49.11 |
+| 7 | MYR90 | 2,887.76 | 49.11 |
 
 Rows are cut 2 um around each macro and row pieces under 14 um are dropped, so every row gets
 taps. Soft blockages over the south channel and the channel between the rows, on both sides
@@ -119,7 +119,7 @@ open, because the bank read registers belong against the read-data edge.
 
 ### Pins
 
-`place_pins.py` follows `doc/pin_order.csv`. North pins are on met2 at four met2 tracks: the
+`place_pins.py` follows `doc/pin_order.csv`. North pins are on met2 at four met2 tracks. The
 capture pins end 20 um west of the core centre, and the request and reconstruction pins start
 20 um east of it, with 10 um between lanes (a lane starts at its `req_valid`). West pins are on
 met3 at three met3 tracks, from the top of the core down, beside the configuration logic. No pin
@@ -128,12 +128,12 @@ is on met4.
 ### Taps and power grid
 
 Taps (tapvpwrvgnd_1) stand 14 um apart in a checkerboard. The grid has met1 rails, met4 straps
-only in the spaces between bands (pairs of 1.6 um straps, about one pair each 60 um, never in a
+only in the spaces between bands (pairs of 1.6 um straps, about one pair each 60 um, none in a
 band), met5 straps across the whole block every 60 um, and the block supply pins VPWR and VGND
 on met5. Turned a quarter, each SRAM has a VGND and a VPWR met4 rail along each short side, only
-1.66 um apart, which is closer than pdngen places two met5 straps. So a met5 strap lies over the
-VGND rail on the south side of each macro row and over the VPWR rail on the north side, and the
-macro's own ring joins the rails of a net. `check_power_grid` passes on both nets.
+1.66 um apart, which is closer than pdngen places two met5 straps. A met5 strap therefore lies over
+the VGND rail on the south side of each macro row and over the VPWR rail on the north side, and the
+ring of the macro joins the rails of a net. `check_power_grid` passes on both nets.
 
 The straps were sized against the 3% static drop limit. On the placed design at LANES = 4,
 `analyze_power_grid` at tt, with an input activity of 0.2 (206 mW in all, 4 mW for each SRAM)
@@ -159,11 +159,11 @@ placement is timing-driven at a target density of 0.5, without routability mode.
 runs `repair_design`, legalization, setup repair, hold repair with a 0.05 ns margin and a final
 legalization, followed by `check_placement` and `global_connect`.
 
-Before that repair, `sram_pins.tcl` gives every SRAM signal pin a driver of its own beside the
+Before that repair, `sram_pins.tcl` gives each SRAM signal pin a separate driver beside the
 pin, so that the net on the pin is a few microns long and the long wire from the spine ends
 at a standard-cell input. The macros are found as block masters and the clock pins (Liberty
 `clock : true`) are left to the clock tree. Each input gets a buffer, each used `dout1` pin a
-buffer ahead of its loads, and each tied input a tie cell of its own. The cell goes just outside
+buffer ahead of its loads, and each tied input a separate tie cell. The cell goes just outside
 the hard blockage along the macro edge, centred on the pin. Its size is the smallest in
 `SRAM_PIN_BUFFERS` whose load limit covers the load on placement parasitics:
 
@@ -182,8 +182,8 @@ buffers it nor removes its driver. The `dout1` buffers are dont_touch as well, b
 would otherwise upsize them for their long nets and a FIRM cell that grows can leave its row.
 They get their supply from `global_connect` first, since it skips dont_touch cells. The input
 buffers stay free, because `repair_design` stops (RSZ-3006) when a net it buffers has a
-dont_touch load. Diode insertion at global route sets the gates beside its diodes PLACED, so
-`route.tcl` sets every cell that was FIRM before it back to FIRM.
+dont_touch load. Diode insertion at global route sets the gates beside its diodes PLACED.
+`route.tcl` therefore sets each cell that was FIRM before it back to FIRM.
 
 ## Checks
 
@@ -207,7 +207,7 @@ on any miss or on anything it cannot read:
   and every pin side facing at least 20 um of channel,
 * layers: the settings and the database's routing layer ranges, no signal shape or pin on met5,
   supply pins on met5,
-* scan: every flop a scan flop with SCE from `scan_en`; once stitched, eight chains from
+* scan: every flop a scan flop with SCE from `scan_en`, and once stitched, eight chains from
   `scan_in` to `scan_out` holding every scan flop, chain 0 in `clk_fabric` and chains 1 to 7 in
   `clk_sample`, balanced, and none ending on a synchronizer's first stage,
 * supply: every supply pin on VPWR or VGND, and `check_power_grid` on both nets.
@@ -236,7 +236,7 @@ buffers. Leaf balancing delays every leaf driver whose registers arrive early, w
 `clkdlybuf4s25_1` cells for the bulk and a `clkbuf_8` for the rest, up to the
 `CTS_BALANCE_QUANTILE` of the arrivals at ss. Every cell on a trunk net is moved out of the met4
 bands (`cts_bands.tcl`). `scan_en` and `test_mode` are repaired with their case analysis
-removed, every tie load gets its own tie cell, the SDC is read again with `clock_tree_built` set
+removed, each tie load gets a separate tie cell, the SDC is read again with `clock_tree_built` set
 so that port budgets count from the mean arrival, and setup and hold are repaired, hold a second
 time with `scan_en` free so that the shift paths are repaired too. Clock wires are estimated with
 the mean resistance and capacitance of met3 and met4 (`setup.tcl`).
@@ -267,15 +267,15 @@ pins with a via3 and not along the macro edge. It routes met1 to met4 for at mos
 `DRT_END_ITERATION` iterations, runs one round of antenna repair and routing, removes the
 blockages, places fill and writes `4_route.odb` even with violations left, so that the sign-off
 run shows them. `route_check.py` then measures wire per layer and the clock trunk layers in a
-rule of its own, which never deletes the database.
+separate rule, which does not delete the database.
 
 ## ECO
 
 The ECO stage repairs the routed block on its extracted parasitics and routes again only the
 nets that the repair changed. It reads `4_route.odb` and writes `5_eco.odb`, which `make finish`
 reads. `eco.sh` runs it in rounds, at most `ECO_ROUNDS` (4). Round 1 repairs `4_route.odb` into
-`5_eco_1.odb`; each later round repairs the routed result of the round before. The detailed
-router lays some nets beside the new cells longer than they were: in r13, after one round, 25
+`5_eco_1.odb`. Each later round repairs the routed result of the round before. The detailed
+router lays some nets beside the new cells longer than they were. In r13, after one round, 25
 pins at ss were over the slew limit on such nets (`staging_weights[392]` went from 98 um to
 452 um). A later round that finds no pin over its slew or capacitance limit and no negative
 setup or hold slack on the extraction of its input changes nothing (exit code 4 of `eco.tcl`),
@@ -296,24 +296,23 @@ The check (`eco_check.sh`) writes `reports/5_eco_clean.rpt`.
 ### Repair
 
 `eco.tcl` reads the ss SPEF (max RC) and the ff SPEF (min RC) of its input, and counts the pins
-over their slew and capacitance limits without margin. Clock nets come first, since
-`repair_design` leaves them alone: a clock net with an input pin over `ECO_CLOCK_SLEW` (0.75 ns)
-at ss has its loads split in two halves behind largest clock buffers (`repair_clock_net_slew` in
+over their slew and capacitance limits without margin. Clock nets come first, since `repair_design`
+leaves them alone. A clock net with an input pin over `ECO_CLOCK_SLEW` (0.75 ns) at ss has its
+loads split in two halves behind largest clock buffers (`repair_clock_net_slew` in
 `clock_balance.tcl`). In r10 one such net ran 1.6 mm on met1 and met2 and reached its 38 clock
 gates at 1.04 ns. Then `repair_design` runs for slew and capacitance with the margins
-`ECO_SLEW_MARGIN` and `ECO_CAP_MARGIN` (10%) and `REPAIR_MAX_WIRE`, followed by the detoured nets, setup repair, and
-hold repair with `HOLD_MARGIN` in functional mode and again with `scan_en` and `test_mode` free,
-so that the shift paths are repaired too. A detoured net is one that
-`repair_design` leaves over its slew limit on the extracted parasitics: it sizes its buffering on a
-Steiner estimate, which does not see a wire that the router laid round a full area. In a trial
-round on r13's database, `_31590_` (a22oi_4, the largest size) drove 512 um of met2 and met3 to
-one load about 70 um away at 1.13 ns, and `repair_design` changed nothing. Each such net gets an
-`ECO_DETOUR_BUFFER` (buf_8) beside its driver, which then drives the long wire; the nets are listed
-in the round's report. The nets that
-these steps create have no parasitics in that session (EST-0027), so their new drivers are
-sized for no wire. A last `repair_design` on placement estimates, which cover every net, upsizes
-them. The slack that the session prints after the repair rests on those estimates, and the
-figures that count come from the extracted ECO database.
+`ECO_SLEW_MARGIN` and `ECO_CAP_MARGIN` (10%) and `REPAIR_MAX_WIRE`, followed by the detoured nets,
+setup repair, and hold repair with `HOLD_MARGIN` in functional mode and again with `scan_en` and
+`test_mode` free, so that the shift paths are repaired too. A detoured net is one that
+`repair_design` leaves over its slew limit on the extracted parasitics, because it sizes its
+buffering on a Steiner estimate, which does not see a wire that the router laid round a full area.
+In a trial round on r13's database, `_31590_` (a22oi_4, the largest size) drove 512 um of met2 and
+met3 to one load about 70 um away at 1.13 ns, and `repair_design` changed nothing. Each such net
+gets an `ECO_DETOUR_BUFFER` (buf_8) beside its driver, which then drives the long wire. The nets
+are listed in the round's report. The nets that these steps create have no parasitics in that
+session (EST-0027), so their new drivers are sized for no wire. A last `repair_design` on placement
+estimates, which cover every net, upsizes them. The slack that the session prints after the repair
+rests on those estimates, and the figures that count come from the extracted ECO database.
 
 Fill is removed first. Every cell that keeps its master is LOCKED around `detailed_placement`, so
 only new and resized cells move. A net whose pins, masters, places or orientations changed then
@@ -336,9 +335,9 @@ rip up nets at markers.
 The router can stop with DRT-1231 on a pin without an access point, also on a net that the
 repair did not touch. Note that by then it has taken every wire out of the database and puts
 them back only at its end. A database written after the error holds no wires at all, and a
-second `detailed_route` in the same session reroutes the whole block. So the session writes
-nothing. It records the net in `reports/5_eco_N_dropped.txt` and exits with code 3, and the next
-session drops the wires of the recorded nets before routing, and routes them from scratch
+second `detailed_route` in the same session reroutes the whole block. The session therefore
+writes nothing. It records the net in `reports/5_eco_N_dropped.txt` and exits with code 3, and
+the next session drops the wires of the recorded nets before routing, and routes them from scratch
 along their guides, without a global route that would change the guides of every net. After `ECO_ROUTE_TRIES` (4)
 sessions the stage stops with FLW-0084.
 
@@ -346,7 +345,7 @@ After a clean return, `check_antennas` runs. On any antenna net up to `ECO_ANTEN
 rounds of `repair_antennas` and detailed routing follow in the same session, since a second
 route after a clean one stays incremental. The diodes of each round, here and in the route
 stage, are legalized with every other cell locked (`legalize_new_cells` in `padding.tcl`), so
-that they keep the padding of their neighbours; `repair_antennas` places them without it. Fill is placed and `5_eco_N.odb` is written even with
+that they keep the padding of their neighbours. `repair_antennas` places them without it. Fill is placed and `5_eco_N.odb` is written even with
 violations left, so that they can be inspected and timed.
 
 ### Report and check
@@ -360,8 +359,8 @@ dropped and nets that the router moved around them. `reports/5_eco.rpt` gathers 
 The rule of `reports/5_eco_clean.rpt` fails with FLW-0091 on any router marker left, and with
 FLW-0090 if the report lacks either count. `6_final.odb` depends on it, so `make finish` never
 runs on a database that the ECO left with markers. Antenna nets left are only reported (warning
-FLW-0092): the sign-off command's antenna check reads them from the GDS, and they stand in
-`signoff/pending` until they are mended.
+FLW-0092). The antenna check of the sign-off command reads them from the GDS, and they are listed in
+`signoff/pending` until they are fixed.
 
 ## Finish
 
@@ -369,7 +368,7 @@ FLW-0092): the sign-off command's antenna check reads them from the GDS, and the
 and `6_final.def`. Both are written before any extraction, because `extract_parasitics` drops
 the router's patches. The DEF keeps the met4 band obstructions.
 
-Each corner is extracted by OpenRCX in a session of its own, which never writes the database
+Each corner is extracted by OpenRCX in a separate session, which does not write the database
 back:
 
 | Corner | Rules | SPEF |
@@ -410,7 +409,7 @@ target, and the read-back logs are kept in `build/handoff/read/`.
 | `nerine_ccs_{ss,tt,ff}.spef` | parasitics from OpenRCX with the kit's max, nom and min rules | with the netlist |
 | `nerine_ccs_func.sdc`, `nerine_ccs_shift.sdc` | the block's constraint files, unchanged | with the netlist |
 
-The abstract is written by our own script rather than `write_abstract_lef`, whose output held
+The abstract is written by `handoff_abstract.py` rather than `write_abstract_lef`, whose output held
 every well and row shape of the block. Its obstructions cover li1 to met3 over the whole block,
 less one spacing around each pin on the pin's layer, and met4 everywhere outside the band
 obstructions of `macros.json`, so that the chip can route in the bands. The supply pins are the
@@ -419,8 +418,8 @@ nets. Before writing, the script checks that every block shape inside a pin open
 that pin's net and that no block met4 shape lies in a band, and stops otherwise.
 
 The typical corner is extracted for the hand-off only (`6_final_tt.spef`, with `RCX_NOM`), in a
-session of its own like the other corners. Each Liberty view is written in an OpenROAD session
-with only its own corner loaded, because with several loaded the fast view gets the slow
+separate session like the other corners. Each Liberty view is written in an OpenROAD session
+with only that corner loaded, because with several loaded the fast view gets the slow
 clock-to-output. The SDC is read from a copy without `set_driving_cell`, which
 `write_timing_model` would otherwise add to every arc. Only functional mode is modelled
 (`scan_en` and `test_mode` held at 0). The SRAM has a typical view only, so SRAM paths in all
@@ -438,7 +437,7 @@ met4 obstruction in a band, a band moved over an SRAM column, a Liberty view who
 is no clock pin, a SPEF cut after a tenth of its nets, and the SRAM's GDS in place of the block.
 It passes only if every read-back fails with its own message.
 
-`make dfm-table RUN=r12` writes the DFM table of the final database into `doc/dfm_table.rst`,
+`make dfm-table RUN=r15` writes the DFM table of the final database into `doc/dfm_table.rst`,
 with the run named in its header. It fails only if a row could not be measured.
 
 ## Sign-off
