@@ -187,6 +187,17 @@ detailed router's own count.
      - 0 (router checker), 0 DRC
      - 40,024
      - 45.70%
+   * - r16
+     - e0124e5 (``v1.0``)
+     - GDS and sign-off (SIGNOFF PASS), release run
+     - +0.231 (``req_data[8]`` to ``req_ready``)
+     - +0.831 (output to ``ahb_hrdata``)
+     - 0.000
+     - +0.039
+     - 0
+     - 0 (router checker), 0 DRC
+     - 40,024
+     - 45.70%
 
 Records: ``r01_first_placement.rst`` (LANES, outline, the scan output budget),
 ``r03_global_route_at_macro_edges.rst`` (clock tree, overflow at the macro edges),
@@ -200,5 +211,6 @@ r06), ``r07_designed_clock_tree.rst`` (the clock tree built from the floorplan),
 ``r12_long_wires_and_eco_margins.rst`` (long wires buffered at global route, the ECO's margins
 and clock net split, the ECO's guides), ``r13_eco_guides.rst`` (the ECO with the routed guides
 kept, in a whole run), ``r15_eco_rounds.rst`` (the ECO in rounds with detoured nets buffered:
-the trials, r14 on r13's routed database and the whole run r15).
+the trials, r14 on r13's routed database and the whole run r15), ``r16_release.rst`` (the
+release run of 1.0).
 ``signoff.csv`` holds the main figures as written by the sign-off command's ``--record``.

@@ -16,18 +16,15 @@ so the block is not signed off at every target.** The missed rule is the one tha
 nets above the leaf buffers on met3 and met4: the trunk nets still carry 3,048 met1 and met2
 segments over 2 um. It stands in `signoff/pending` with its figure, cause and attempts.
 
-The figures below come from run r15: one `SIGNOFF_ARGS=--record make signoff` on 8 threads
-from an empty build folder, in a clean checkout of commit d901292. The RTL, constraints and
-sign-off configuration of this release are those of d901292. Since then the flow scripts have
-changed only in comments and unused code, and documents, run records, the pending list and the
-record of figures have been brought up to date. The sign-off command gave SIGNOFF PASS
-with 29 checks passed (lock, frozen, levels, faults and record not applicable: no copy of the
-locked limits stood beside that checkout, nothing is frozen or levelled, no fault is listed,
-and the run wrote its figures with `--record`). Of the own checks the scan shift simulation,
-the four-state check and the floorplan check pass, and the DFM table fails the clock trunk
-row. `signoff run --release` on r15's build gave SIGNOFF PASS with 31 checks passed. The
-release is tagged `v1.0`. Its release run, one `make signoff` from an empty build folder at the
-tagged commit, joins the runs in `runs/runs.rst` once it has ended.
+Release 1.0 is commit e0124e5, tagged `v1.0`. Its release run r16, one `make signoff` on 8
+threads from an empty build folder in a clean clone of that commit, gave SIGNOFF PASS with 31
+checks passed (frozen, levels and faults not applicable: nothing is frozen or levelled and no
+fault is listed), and `signoff run --release` on its build gave SIGNOFF PASS with 31 checks
+passed. Of the own checks the scan shift simulation, the four-state check and the floorplan
+check pass, and the DFM table fails the clock trunk row. r16's routed and final databases are
+byte for byte those of run r15 (commit d901292, the same RTL, constraints and sign-off
+configuration), and the figures below, written from r15, are r16's too
+(`runs/r16_release.rst`). Runs are listed in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -133,7 +130,8 @@ floorplan and global placement with the flow's CI checks (`make ci-flow`), and
 One `make signoff` took 114 minutes on 8 threads in r15: 8 from synthesis to global route, 45
 of detailed routing with its antenna round, 46 for the ECO (round 1 37, round 2 8, round 3 found
 nothing to repair), 2 for the finish and the hand-off views, and 13 for the sign-off command and
-the own checks. The make target exits with an error while the DFM table has a failing row.
+the own checks. The release run r16 took 121 minutes while it shared the machine with a
+routing trial. The make target exits with an error while the DFM table has a failing row.
 Stages rerun when
 the content of their inputs changes. `build/` may be a link to a cache folder.
 
