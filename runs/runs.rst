@@ -198,6 +198,17 @@ detailed router's own count.
      - 0 (router checker), 0 DRC
      - 40,024
      - 45.70%
+   * - r17
+     - f467484 (branch ``trunks``)
+     - GDS and sign-off (SIGNOFF FAIL: clock pin slew at tt, rebuilt)
+     - +0.268 (``req_data[4]`` to ``req_ready``)
+     - +0.698 (output to ``ahb_hrdata``)
+     - 0.000
+     - +0.049
+     - 0
+     - 0 (router checker), 0 DRC
+     - 40,077
+     - 45.71%
 
 Records: ``r01_first_placement.rst`` (LANES, outline, the scan output budget),
 ``r03_global_route_at_macro_edges.rst`` (clock tree, overflow at the macro edges),
@@ -212,5 +223,6 @@ r06), ``r07_designed_clock_tree.rst`` (the clock tree built from the floorplan),
 and clock net split, the ECO's guides), ``r13_eco_guides.rst`` (the ECO with the routed guides
 kept, in a whole run), ``r15_eco_rounds.rst`` (the ECO in rounds with detoured nets buffered:
 the trials, r14 on r13's routed database and the whole run r15), ``r16_release.rst`` (the
-release run of 1.0).
+release run of 1.0), ``r17_trunk_route.rst`` (clock trunks routed first on met3 and met4, a
+trial kept on a branch).
 ``signoff.csv`` holds the main figures as written by the sign-off command's ``--record``.

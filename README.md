@@ -95,7 +95,11 @@ Open:
   nets), the tree designed from the floorplan with met3 and met4 as the clock layers of the
   global route and its cells kept out of the bands (r09 to r15), and a detailed reroute of the
   1,474 nets with met3 and met4 as the router's only layers on r14's database (16,289 markers
-  after three iterations, stopped; `runs/r15_eco_rounds.rst`).
+  after three iterations, stopped; `runs/r15_eco_rounds.rst`). A fourth attempt routes the
+  trunk nets first and alone on met3 and met4 (run r17, branch `trunks`,
+  `runs/r17_trunk_route.rst`). It cut the figure to 1,145 segments, but one leaf net laid round
+  the trunk wires put 8 register clock pins at 165.5 ps at tt, over the 150 ps limit, so it is
+  not merged.
 - Two mutants survive in the drawn set, and no port shows either. A missing reset on lane 0's
   first valid stage is cleared by the first clock edge inside any legal reset, because its
   input comes from registers held by that reset. A constant bit of lane 2's crossbar select
