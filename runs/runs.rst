@@ -209,6 +209,28 @@ detailed router's own count.
      - 0 (router checker), 0 DRC
      - 40,077
      - 45.71%
+   * - r19
+     - 6ddd6c4 (branch ``fixed-trunks``)
+     - first ECO round, stopped (router crash in its write-back)
+     - +0.642 (global route parasitics after detailed route)
+     - +1.918 (same)
+     - 0.000
+     - -0.024 (same; the ECO repairs it)
+     - 0
+     - 25 after the route stage
+     - 39,923
+     - 45.69%
+   * - r19b
+     - 153f2ca (branch ``fixed-trunks``), ECO onward on r19's routed database
+     - GDS and sign-off (SIGNOFF FAIL: rebuilt)
+     - +0.264 (``req_data[8]`` to ``req_ready``)
+     - +0.703 (output to ``ahb_hrdata``)
+     - 0.000
+     - +0.051
+     - 0
+     - 0 (router checker), 0 DRC
+     - 39,923 at the route stage
+     - 45.71%
 
 Records: ``r01_first_placement.rst`` (LANES, outline, the scan output budget),
 ``r03_global_route_at_macro_edges.rst`` (clock tree, overflow at the macro edges),
@@ -224,5 +246,6 @@ and clock net split, the ECO's guides), ``r13_eco_guides.rst`` (the ECO with the
 kept, in a whole run), ``r15_eco_rounds.rst`` (the ECO in rounds with detoured nets buffered:
 the trials, r14 on r13's routed database and the whole run r15), ``r16_release.rst`` (the
 release run of 1.0), ``r17_trunk_route.rst`` (clock trunks routed first on met3 and met4, a
-trial kept on a branch).
+trial kept on a branch), ``r19_fixed_trunks.rst`` (clock trunks held FIXED after their own
+route, r19 and the ECO onward on its routed database, r19b, kept on a branch).
 ``signoff.csv`` holds the main figures as written by the sign-off command's ``--record``.

@@ -99,7 +99,11 @@ Open:
   trunk nets first and alone on met3 and met4 (run r17, branch `trunks`,
   `runs/r17_trunk_route.rst`). It cut the figure to 1,145 segments, but one leaf net laid round
   the trunk wires put 8 register clock pins at 165.5 ps at tt, over the 150 ps limit, so it is
-  not merged.
+  not merged. A fifth holds the trunk wires FIXED after their own route, with their antenna
+  diodes given there (run r19, branch `fixed-trunks`, `runs/r19_fixed_trunks.rst`). It left 0
+  segments after the main route, but the router crashed in the first ECO round, and with that
+  crash worked round (r19b, the ECO onward on r19's routed database) the ECO moves trunks and
+  lays its new clock nets on all layers again, so it is not merged either.
 - Two mutants survive in the drawn set, and no port shows either. A missing reset on lane 0's
   first valid stage is cleared by the first clock edge inside any legal reset, because its
   input comes from registers held by that reset. A constant bit of lane 2's crossbar select
