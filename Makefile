@@ -27,7 +27,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD    := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PY := openroad -python -no_init -no_splash
 
-.PHONY: synth floorplan gpl place ci-flow check-floorplan flow-clean FORCE cts route eco finish handoff signoff
+.PHONY: synth floorplan gpl place ci-flow check-floorplan check-wire-type flow-clean FORCE cts route eco finish handoff signoff
 .NOTPARALLEL: synth floorplan gpl place ci-flow check-floorplan
 .DELETE_ON_ERROR:
 
@@ -121,6 +121,11 @@ ci-flow: $(FLOW_DIR)/2_1_gpl.odb
 check-floorplan: $(FLOW_DIR)/2_place.odb
 	$(OPENROAD_PY) flow/check_floorplan.py --db $(FLOW_DIR)/2_place.odb
 
+# set_wire_type (flow/wire_type.tcl), which holds the clock trunks FIXED, on a
+# small wire of its own.
+check-wire-type:
+	tests/wire_type/run.sh
+
 flow-clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
@@ -162,15 +167,24 @@ ROUTE_SETTINGS := $(GRT_SETTINGS) DRT_END_ITERATION EDGE_FENCE_WIDTH EDGE_FENCE_
 $(STAMPS)/grt.sum: FORCE
 	$(call stamp,flow/route.tcl flow/cts_bands.tcl flow/clock_balance.tcl $(BACK_END_SCRIPTS),$(GRT_SETTINGS))
 
+$(STAMPS)/trunks.sum: FORCE
+	$(call stamp,flow/route_trunks.py flow/wire_type.tcl flow/dfm_table.py,CLOCK_LAYERS DRT_END_ITERATION)
+
 $(STAMPS)/route.sum: FORCE
-	$(call stamp,flow/route_detail.tcl flow/route_fences.tcl $(BACK_END_SCRIPTS),$(ROUTE_SETTINGS))
+	$(call stamp,flow/route_detail.tcl flow/route_fences.tcl flow/wire_type.tcl $(BACK_END_SCRIPTS),$(ROUTE_SETTINGS))
 
 # Global route stops before detailed routing on overflow, or on slack below
 # GRT_SETUP_FLOOR or GRT_HOLD_FLOOR, with the congestion report and picture written.
 $(FLOW_DIR)/4_1_grt.odb: $(STAMPS)/grt.sum $(FLOW_DIR)/3_cts.odb
 	$(OPENROAD) -log $(LOGS)/4_1_grt.log flow/route.tcl
 
-$(FLOW_DIR)/4_route.odb: $(STAMPS)/route.sum $(FLOW_DIR)/4_1_grt.odb
+# Clock trunk nets are routed alone on the clock layers before the main route,
+# and held FIXED through it.
+$(FLOW_DIR)/4_2_trunks.odb: $(STAMPS)/trunks.sum $(FLOW_DIR)/4_1_grt.odb
+	$(OPENROAD_PY) -threads $(THREADS) flow/route_trunks.py 4_1_grt.odb 4_2_trunks.odb \
+	  2>&1 | tee $(LOGS)/4_2_trunks.log
+
+$(FLOW_DIR)/4_route.odb: $(STAMPS)/route.sum $(FLOW_DIR)/4_2_trunks.odb
 	$(OPENROAD) -log $(LOGS)/4_2_route.log flow/route_detail.tcl
 
 # The layer check and the timing reports have a rule of their own, so that a
@@ -189,11 +203,12 @@ $(REPORTS)/4_route_layers.rpt: flow/route_check.py $(FLOW_DIR)/4_route.odb
 # (flow/eco_route.sh). The database is written even with violations left,
 # and the check rule then fails on them, which stops the finish.
 ECO_SETTINGS := $(ROUTE_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS RCX_MAX RCX_MIN ECO_ROUTE_TRIES \
-  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CLOCK_SLEW ECO_ANTENNA_ROUNDS ECO_ROUNDS ECO_DETOUR_BUFFER
+  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CLOCK_SLEW ECO_REG_CLOCK_SLEW ECO_ANTENNA_ROUNDS ECO_ROUNDS ECO_DETOUR_BUFFER
 
 $(STAMPS)/eco.sum: FORCE
 	$(call stamp,flow/eco.sh flow/eco.tcl flow/clock_balance.tcl flow/eco_guides.py flow/eco_route.tcl flow/eco_route.sh \
-	  flow/eco_wires.py flow/route_fences.tcl flow/finish_rcx.tcl $(BACK_END_SCRIPTS),$(ECO_SETTINGS))
+	  flow/eco_wires.py flow/route_fences.tcl flow/finish_rcx.tcl flow/route_trunks.py flow/wire_type.tcl flow/dfm_table.py \
+  $(BACK_END_SCRIPTS),$(ECO_SETTINGS))
 
 $(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco.sum $(FLOW_DIR)/4_route.odb
 	flow/eco.sh 2>&1 | tee $(LOGS)/5_eco.log

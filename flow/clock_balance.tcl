@@ -80,11 +80,15 @@ proc repair_leaf_slew {{resize 1}} {
 # (four tree buffers and 38 clock gates) ran 1.6 mm on met1 and met2 and
 # reached the gates at 1.04 ns at ss, over the 1.0 ns limit. A clock net
 # with an input pin over LIMIT at ss has its loads split as above.
-proc repair_clock_net_slew {limit} {
+# A register clock pin of a flip-flop (the tt limit's pins) counts over
+# REGISTER_LIMIT at ss.
+proc slow_clock_drivers {limit register_limit} {
   set worst {}
   foreach pin [get_pins -hierarchical -filter "direction == input"] {
     set slew [get_property $pin slew_max]
-    if {$slew <= $limit} continue
+    if {$slew <= $register_limit} continue
+    if {$slew <= $limit && !([get_property $pin is_register_clock]
+        && ![[[sta::sta_to_db_pin $pin] getInst] isBlock])} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} continue
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -94,8 +98,12 @@ proc repair_clock_net_slew {limit} {
       dict set worst $driver $slew
     }
   }
+  return $worst
+}
+
+proc repair_clock_net_slew {limit register_limit} {
   set added 0
-  dict for {driver slew} $worst {
+  dict for {driver slew} [slow_clock_drivers $limit $register_limit] {
     puts [format "clock net slew: %.3f ns at ss behind %s, loads split" $slew $driver]
     incr added [split_clock_loads $driver clkslew clock_slew_buffers]
   }

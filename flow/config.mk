@@ -117,6 +117,10 @@ export ECO_SLEW_MARGIN := 10
 export ECO_CAP_MARGIN := 10
 # routed clock slew at ss above which a clock net's loads are split (ns)
 export ECO_CLOCK_SLEW := 0.75
+# the same at a flip-flop clock pin, whose limit is 150 ps at tt: on r17's
+# final database ss over tt ran 1.50 to 1.72 on register clock pins, so
+# 150 ps at tt is about 0.26 ns at ss, taken here with a margin
+export ECO_REG_CLOCK_SLEW := 0.24
 # one antenna round left 3 nets in r10
 export ECO_ANTENNA_ROUNDS := 3
 # ECO: rounds of repair and route at most; a later round repairs the nets

@@ -47,7 +47,7 @@ APPLIED = {
     "band_pitch": "``flow/place_macros.py``, bands on a pitch of a fifth of the core width",
     "band_fixed": "``flow/place_macros.py`` (macros between bands), ``flow/pdn.tcl`` (met4 straps between bands)",
     "band_routing": "``flow/place_macros.py`` band obstructions, ``flow/cts_bands.tcl`` for clock cells",
-    "clock_trunks": "``flow/cts.tcl``, ``CLOCK_LAYERS`` on the trunk nets before clock routing",
+    "clock_trunks": "``flow/route_trunks.py``, trunk nets routed alone on ``CLOCK_LAYERS`` and then held FIXED",
     "padding": "``flow/setup.tcl``, ``set_placement_padding`` on masters with ``PAD_SIGNAL_PINS`` or more",
     "utilization": "``flow/outline.py``, core from ``CORE_UTILIZATION``",
 }

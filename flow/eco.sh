@@ -35,6 +35,23 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   openroad -python -no_init -no_splash "$flow/eco_guides.py" --before "$FLOW_DIR/$input.odb" \
     --db "$FLOW_DIR/${output}_repair.odb" --touched "$reports/${output}_nets.txt" \
     --report "$reports/${output}_guides.rpt"
+  # Trunk nets that the repair changed are routed alone on the clock layers
+  # and held FIXED before the rest is routed. Exit code 3 means that the
+  # router stopped on a pin without access point; the round's route then
+  # lays those trunk nets with the rest.
+  set +e
+  openroad -python -no_init -no_splash -threads "$THREADS" "$flow/route_trunks.py" \
+    "${output}_repair.odb" "${output}_trunks.odb" > "$logs/${output}_trunks.log" 2>&1
+  status=$?
+  set -e
+  if [ "$status" -eq 3 ]; then
+    cp "$FLOW_DIR/${output}_repair.odb" "$FLOW_DIR/${output}_trunks.odb"
+    echo "trunk route stopped on a pin without access point; trunk nets routed with the rest" \
+      > "$reports/${output}_trunks.rpt"
+  elif [ "$status" -ne 0 ]; then
+    echo "[ERROR FLW-0087] the trunk route of ECO round $round failed, see $logs/${output}_trunks.log" >&2
+    exit "$status"
+  fi
   ECO_IN=$input ECO_OUT=$output "$flow/eco_route.sh"
   echo "round $round: $input repaired and routed into $output, $(( $(date +%s) - start )) s" >> "$summary"
   sed 's/^/  /' "$reports/$output.rpt" >> "$summary"

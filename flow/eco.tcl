@@ -26,16 +26,19 @@ puts [format "eco: before repair setup %.3f ns, hold %.3f ns, hold with scan fre
 # Pins over their slew and capacitance limits at either corner, without margin.
 set slew_pins [sta::max_slew_violation_count]
 set cap_pins [sta::max_capacitance_violation_count]
-puts "eco: before repair $slew_pins pins over the slew limit, $cap_pins over the capacitance limit"
+source $flow/clock_balance.tcl
+set slow_clocks [dict size [slow_clock_drivers $::env(ECO_CLOCK_SLEW) $::env(ECO_REG_CLOCK_SLEW)]]
+puts "eco: before repair $slew_pins pins over the slew limit, $cap_pins over the capacitance limit,\
+  $slow_clocks clock nets over the ECO clock slew"
 
 # A later round repairs only what the routes of the round before broke: with
 # nothing over a limit and no negative slack it changes nothing, and exits
 # with code 4 so that flow/eco.sh keeps the round's input.
-if {$::env(ECO_ROUND) > 1 && $slew_pins == 0 && $cap_pins == 0 && [lindex $before 0] >= 0 \
+if {$::env(ECO_ROUND) > 1 && $slew_pins == 0 && $cap_pins == 0 && $slow_clocks == 0 && [lindex $before 0] >= 0 \
       && [lindex $before 1] >= 0 && [lindex $before 2] >= 0} {
   set handle [open $reports/${eco_out}_repair.rpt w]
   puts $handle [format "before repair, extracted $eco_in: setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$before]
-  puts $handle "pins over the slew limit: 0, over the capacitance limit: 0"
+  puts $handle "pins over the slew limit: 0, over the capacitance limit: 0, clock nets over the ECO clock slew: 0"
   puts $handle "nothing to repair"
   close $handle
   exit 4
@@ -68,10 +71,10 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
 remove_fillers
 global_route -start_incremental
 # Clock nets are not repaired by repair_design. One whose routed slew is
-# over ECO_CLOCK_SLEW at ss has its loads split behind two clock buffers.
-source $flow/clock_balance.tcl
+# over ECO_CLOCK_SLEW at ss, or over ECO_REG_CLOCK_SLEW at a flip-flop's
+# clock pin, has its loads split behind two clock buffers.
 set ::clock_slew_buffers 0
-set clock_split [repair_clock_net_slew $::env(ECO_CLOCK_SLEW)]
+set clock_split [repair_clock_net_slew $::env(ECO_CLOCK_SLEW) $::env(ECO_REG_CLOCK_SLEW)]
 # Routed nets into the SRAM inputs and from its outputs come out longer than
 # their global routes, and long nets that the router laid on met1 and met2
 # (r10: 1.66 mm from bank 0's dout1[11] driver, 1.15 ns at ss) are slower than
@@ -172,9 +175,11 @@ puts $handle [join [lsort $rerouted] \n]
 close $handle
 set handle [open $reports/${eco_out}_repair.rpt w]
 puts $handle [format "before repair, extracted $eco_in: setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$before]
-puts $handle "pins over the slew limit: $slew_pins, over the capacitance limit: $cap_pins"
+puts $handle "pins over the slew limit: $slew_pins, over the capacitance limit: $cap_pins,\
+  clock nets over the ECO clock slew: $slow_clocks"
 puts $handle [format "after repair, placement estimates: setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$after]
-puts $handle "clock buffers added where a routed clock net was over $::env(ECO_CLOCK_SLEW) ns at ss: $clock_split"
+puts $handle "clock buffers added where a routed clock net was over $::env(ECO_CLOCK_SLEW) ns at ss\
+  ($::env(ECO_REG_CLOCK_SLEW) ns at a flip-flop clock pin): $clock_split"
 puts $handle "nets over the slew limit after repair_design, buffered beside their driver: $detour_buffers"
 dict for {name driver} $detour_nets {
   puts $handle "  $name ([get_full_name $driver])"

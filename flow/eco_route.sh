@@ -31,7 +31,7 @@ openroad -python -no_init -no_splash "$flow/eco_wires.py" --before "$FLOW_DIR/$E
   --after "$FLOW_DIR/$out.odb" --touched "$reports/${out}_nets.txt" "$reports/${out}_dropped.txt" \
   --report "$reports/${out}_wires.rpt"
 {
-  cat "$reports/${out}_repair.rpt" "$reports/${out}_guides.rpt" "$reports/${out}_route.rpt"
+  cat "$reports/${out}_repair.rpt" "$reports/${out}_guides.rpt" "$reports/${out}_trunks.rpt" "$reports/${out}_route.rpt"
   echo "nets whose wire was dropped after DRT-1231: $(wc -l < "$reports/${out}_dropped.txt")"
   sed 's/^/  /' "$reports/${out}_dropped.txt"
   cat "$reports/${out}_wires.rpt" "$reports/${out}_sessions.txt"

@@ -1,10 +1,11 @@
 set flow [file dirname [info script]]
 set_thread_count $::env(THREADS)
 set eco_out $::env(ECO_OUT)
-read_db $::env(FLOW_DIR)/${eco_out}_repair.odb
+read_db $::env(FLOW_DIR)/${eco_out}_trunks.odb
 source $::env(RC_TCL)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 source $flow/padding.tcl
+source $flow/wire_type.tcl
 foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -90,7 +91,7 @@ set antennas [check_antennas -report_file $reports/${eco_out}_antenna.rpt]
 for {set round 1} {$antennas && $round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   puts "eco antenna round $round: $antennas nets"
   set before [instance_names]
-  repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+  repair_antennas_around_fixed $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_MARGIN)
   legalize_new_cells $before
   set violations [route_or_retry {*}$route_args]

@@ -1,13 +1,14 @@
 set flow [file dirname [info script]]
 source $flow/corners.tcl
-read_db $::env(FLOW_DIR)/4_1_grt.odb
+read_db $::env(FLOW_DIR)/4_2_trunks.odb
 set ::clock_tree_built 1
 source $flow/read_sdc.tcl
 source $flow/setup.tcl
+source $flow/wire_type.tcl
 set reports $::env(FLOW_DIR)/reports
 
 if {![grt::have_routes]} {
-  utl::error FLW 40 "4_1_grt.odb holds no global routes"
+  utl::error FLW 40 "4_2_trunks.odb holds no global routes"
 }
 
 # EDGE FENCES
@@ -42,7 +43,7 @@ for {set round 1} {$round <= 1} {incr round} {
   if {!$antennas} break
   puts "antenna round $round: $antennas nets"
   set before [instance_names]
-  repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+  repair_antennas_around_fixed $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_MARGIN)
   legalize_new_cells $before
   utl::teeStringBegin

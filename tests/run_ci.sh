@@ -32,6 +32,7 @@ signoff_step() {
 mkdir -p build/signoff
 step model python3 -m pytest -q -p no:cacheprovider model/test_model.py
 step fourstate tests/fourstate/run.sh
+step wire_type make check-wire-type
 step function signoff_step build/signoff/function --only lock,design,bench,coverage,mutants
 step flow make ci-flow
 step early signoff_step build/signoff/early --early build/flow/2_1_gpl.odb
