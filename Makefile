@@ -168,7 +168,8 @@ $(STAMPS)/grt.sum: FORCE
 	$(call stamp,flow/route.tcl flow/cts_bands.tcl flow/clock_balance.tcl $(BACK_END_SCRIPTS),$(GRT_SETTINGS))
 
 $(STAMPS)/trunks.sum: FORCE
-	$(call stamp,flow/route_trunks.py flow/wire_type.tcl flow/dfm_table.py,CLOCK_LAYERS DRT_END_ITERATION)
+	$(call stamp,flow/route_trunks.py flow/wire_type.tcl flow/padding.tcl flow/dfm_table.py,$(GRT_SETTINGS) DRT_END_ITERATION \
+	  TRUNK_ANTENNA_ROUNDS)
 
 $(STAMPS)/route.sum: FORCE
 	$(call stamp,flow/route_detail.tcl flow/route_fences.tcl flow/wire_type.tcl $(BACK_END_SCRIPTS),$(ROUTE_SETTINGS))
@@ -203,7 +204,7 @@ $(REPORTS)/4_route_layers.rpt: flow/route_check.py $(FLOW_DIR)/4_route.odb
 # (flow/eco_route.sh). The database is written even with violations left,
 # and the check rule then fails on them, which stops the finish.
 ECO_SETTINGS := $(ROUTE_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS RCX_MAX RCX_MIN ECO_ROUTE_TRIES \
-  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CLOCK_SLEW ECO_REG_CLOCK_SLEW ECO_ANTENNA_ROUNDS ECO_ROUNDS ECO_DETOUR_BUFFER
+  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CLOCK_SLEW ECO_REG_CLOCK_SLEW ECO_ANTENNA_ROUNDS TRUNK_ANTENNA_ROUNDS ECO_ROUNDS ECO_DETOUR_BUFFER
 
 $(STAMPS)/eco.sum: FORCE
 	$(call stamp,flow/eco.sh flow/eco.tcl flow/clock_balance.tcl flow/eco_guides.py flow/eco_route.tcl flow/eco_route.sh \

@@ -103,6 +103,9 @@ export ANTENNA_ITERATIONS := 5
 # 99th percentile of routed over guide length per layer on runs over 100 um
 # in r06: 1.25 on met3, at most 1.05 on the other layers
 export ANTENNA_MARGIN := 20
+# rounds of diodes for the clock trunks in their own route (flow/route_trunks.py);
+# one round left 1 of 8 trunk nets over the ratio on r17's global route
+export TRUNK_ANTENNA_ROUNDS := 3
 # the count stood at about 700 from iteration 20 on (run r04)
 export DRT_END_ITERATION := 30
 # met4 blockage outside the SRAM's long sides during detailed route: width,

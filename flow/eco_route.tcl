@@ -91,7 +91,7 @@ set antennas [check_antennas -report_file $reports/${eco_out}_antenna.rpt]
 for {set round 1} {$antennas && $round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   puts "eco antenna round $round: $antennas nets"
   set before [instance_names]
-  repair_antennas_around_fixed $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+  repair_antennas_beside_fixed $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_MARGIN)
   legalize_new_cells $before
   set violations [route_or_retry {*}$route_args]

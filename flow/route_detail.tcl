@@ -43,7 +43,7 @@ for {set round 1} {$round <= 1} {incr round} {
   if {!$antennas} break
   puts "antenna round $round: $antennas nets"
   set before [instance_names]
-  repair_antennas_around_fixed $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+  repair_antennas_beside_fixed $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_MARGIN)
   legalize_new_cells $before
   utl::teeStringBegin

@@ -1,5 +1,6 @@
 import os
 import re
+import subprocess
 import sys
 import time
 
@@ -21,7 +22,9 @@ flow_dir = os.environ["FLOW_DIR"]
 reports = os.path.join(flow_dir, "reports")
 source = os.path.join(flow_dir, sys.argv[1])
 target = os.path.join(flow_dir, sys.argv[2])
-stage = os.path.splitext(sys.argv[2])[0]
+# --lguide NET: the second session, see MARKERS below
+lguide = sys.argv[4] if len(sys.argv) > 4 and sys.argv[3] == "--lguide" else None
+stage = os.path.splitext(sys.argv[2])[0] + ("_lguide" if lguide else "")
 drc_report = os.path.join(reports, f"{stage}_drc.rpt")
 antenna_report = os.path.join(reports, f"{stage}_antenna.rpt")
 summary = os.path.join(reports, f"{stage}.rpt")
@@ -30,7 +33,16 @@ tech = Tech()
 design = Design(tech)
 design.readDb(source)
 block = design.getBlock()
-tcl = design.evalTclString
+
+
+# evalTclString prints a Tcl error and returns, so each command is caught in
+# Tcl and its error raised here.
+def tcl(command):
+    if design.evalTclString(f"catch {{{command}}} ::route_trunks_result") != "0":
+        raise RuntimeError(design.evalTclString("set ::route_trunks_result"))
+    return design.evalTclString("set ::route_trunks_result")
+
+
 tcl(f"source {flow}/wire_type.tcl")
 tcl(f"source {flow}/padding.tcl")
 
@@ -60,6 +72,13 @@ def signal_nets():
 
 to_route = [net for net in signal_nets() if net.getId() in trunks and net.getWire() is None]
 lines = [f"trunk nets: {len(trunks)}", f"trunk nets without wire, routed here: {len(to_route)}"]
+if lguide:
+    net = block.findNet(lguide)
+    if net is None or net.getId() not in trunks:
+        print(f"route_trunks: {lguide} is no trunk net", file=sys.stderr)
+        finish(1)
+    to_route = [net]
+    lines = [f"trunk net laid again on L-shaped guides: {lguide}"]
 
 # OTHER NETS HELD BACK
 # A net without wire is made special, which the router does not route, and
@@ -70,8 +89,9 @@ fixed_here = {}
 
 
 def hold_others():
+    routed_here = {net.getId() for net in to_route}
     for net in signal_nets():
-        if net.getId() in trunks:
+        if net.getId() in routed_here:
             continue
         if net.getWire() is None:
             held[net.getId()] = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
@@ -101,13 +121,80 @@ def route():
     start = time.time()
     try:
         tcl(f"detailed_route -droute_end_iter {os.environ['DRT_END_ITERATION']} -output_drc {drc_report} -verbose 1")
-    except Exception as error:
+    except RuntimeError as error:
         print(f"route_trunks: detailed route stopped: {error}", file=sys.stderr)
         finish(3)
     print(f"route_trunks: detailed route {time.time() - start:.0f} s")
 
 
+def lay_l_guides(net):
+    """Guides of a two-pin net: its pin cells as the global route left them,
+    met3 along the first pin's row and met4 up a pin's column outside the bands."""
+    odb_tech = block.getDb().getTech()
+    met3, met4 = (odb_tech.findLayer(name) for name in os.environ["CLOCK_LAYERS"].split("-"))
+    bands = [box.getBBox() for box in block.getObstructions()
+             if box.getBBox().getTechLayer().getName() == met4.getName()]
+    pins = []
+    for iterm in net.getITerms():
+        box = iterm.getBBox()
+        pins.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
+    cells = []
+    kept = []
+    for x, y in pins:
+        cell = None
+        for guide in net.getGuides():
+            box = guide.getBox()
+            if box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax() \
+                    and box.dx() == box.dy() and guide.getLayer().getName() != met4.getName():
+                cell = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                kept.append((guide.getLayer(), guide.getViaLayer(), cell))
+        if cell is None:
+            raise RuntimeError(f"{net.getName()}: no guide holds the pin at {x}, {y}")
+        cells.append(cell)
+    # Of the two L shapes, the one whose upright leg is outside every band
+    # and whose legs cross no macro.
+    macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+
+    def legs(row, column):
+        return (min(row[0], column[0]), row[1], max(row[2], column[2]), row[3]), \
+               (column[0], min(row[1], column[1]), column[2], max(row[3], column[3]))
+
+    def crosses(box, others):
+        return any(other.xMin() < box[2] and box[0] < other.xMax()
+                   and other.yMin() < box[3] and box[1] < other.yMax() for other in others)
+
+    shapes = [(row, column) for row, column in ((cells[0], cells[1]), (cells[1], cells[0]))
+              if not crosses((column[0], 0, column[2], 1), [odb.Rect(b.xMin(), 0, b.xMax(), 1) for b in bands])
+              and not any(crosses(leg, macros) for leg in legs(row, column))]
+    if not shapes:
+        return False
+    row, column = shapes[0]
+    net.clearGuides()
+    for layer, via, (x1, y1, x2, y2) in kept:
+        odb.dbGuide.create(net, layer, via, odb.Rect(x1, y1, x2, y2), False)
+    # Each pin cell gets every layer from its lowest guide up to met3, so
+    # that the L joins the pins.
+    levels = [layer for layer in odb_tech.getLayers() if layer.getType() == "ROUTING"]
+    for cell in cells:
+        lowest = min(layer.getRoutingLevel() for layer, _, box in kept if box == cell)
+        for layer in levels:
+            if lowest <= layer.getRoutingLevel() < met3.getRoutingLevel():
+                odb.dbGuide.create(net, layer, layer, odb.Rect(*cell), False)
+    across, upright = legs(row, column)
+    for layer, (x1, y1, x2, y2) in ((met3, across), (met4, upright), (met3, column), (met3, row)):
+        odb.dbGuide.create(net, layer, layer, odb.Rect(x1, y1, x2, y2), False)
+    return True
+
+
 if to_route:
+    if lguide:
+        if not lay_l_guides(to_route[0]):
+            lines.append("no L clear of bands and macros; the net keeps its wire")
+            with open(summary, "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+            finish(4)
+        if to_route[0].getWire() is not None:
+            odb.dbWire_destroy(to_route[0].getWire())
     hold_others()
     print(f"route_trunks: {len(to_route)} trunk nets to route, {len(held)} nets without wire held back, "
           f"{len(fixed_here)} routed nets held fixed")
@@ -119,42 +206,47 @@ if to_route:
 
     # ANTENNAS
     # A trunk on met3 and met4 into a small clock input can break the ratio.
-    # Its diodes go in here, with the repair's margin, so that the main
-    # route's antenna round finds no trunk to take the wire off.
+    # Its diodes go in here, with the repair's margin, in up to
+    # TRUNK_ANTENNA_ROUNDS rounds, since the later routes leave FIXED nets
+    # out of their repair. Held and FIXED nets are left out of it here too,
+    # so only the nets routed in this session lose their wire to it, and
+    # the router, which routed them in this session, lays them again.
     antennas = int(tcl(f"check_antennas -report_file {antenna_report}"))
     lines.append(f"antenna nets after the trunk route: {antennas}")
-    if antennas:
+    for round_number in range(1, int(os.environ["TRUNK_ANTENNA_ROUNDS"]) + 1):
+        if not antennas:
+            break
         tcl("set ::before [instance_names]")
-        tcl(f"repair_antennas_around_fixed {os.environ['ANTENNA_DIODE']} "
-                   f"-iterations {os.environ['ANTENNA_ITERATIONS']} -ratio_margin {os.environ['ANTENNA_MARGIN']}")
+        tcl(f"repair_antennas_beside_fixed {os.environ['ANTENNA_DIODE']} "
+            f"-iterations {os.environ['ANTENNA_ITERATIONS']} -ratio_margin {os.environ['ANTENNA_MARGIN']}")
         tcl("legalize_new_cells $::before")
-        # Other nets whose wire the repair took are held back as well; the
-        # main route lays them again.
-        for net in signal_nets():
-            if net.getId() not in trunks and net.getWire() is None and net.getId() not in held:
-                fixed_here.pop(net.getId(), None)
-                held[net.getId()] = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
-                                      guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
-                net.clearGuides()
-                net.setSpecial()
-        again = [net for net in signal_nets() if net.getId() in trunks and net.getWire() is None]
-        to_route += [net for net in again if net not in to_route]
+        again = [net for net in to_route if net.getWire() is None]
+        routed_here = {net.getId() for net in to_route}
+        lost = [net.getName() for net in signal_nets() if net.getWire() is None
+                and net.getId() not in routed_here and net.getId() not in held]
+        if lost:
+            print(f"route_trunks: the antenna repair took the wire of nets not routed here: {lost[:10]}",
+                  file=sys.stderr)
+            finish(1)
         route()
         antennas = int(tcl(f"check_antennas -report_file {antenna_report}"))
-        lines.append(f"trunk nets routed again after their diodes: {len(again)}")
-        lines.append(f"antenna nets after the diodes: {antennas}")
+        lines.append(f"antenna round {round_number}: {len(again)} trunk nets routed again after their diodes, "
+                     f"{antennas} antenna nets left")
     restore_others()
 
     # FIXED TRUNKS
-    # A trunk net in a marker stays ROUTED, so that the next route can move
+    # A trunk net with a ROUTED wire in no marker of this route is made
+    # FIXED; one in a marker stays ROUTED, so that the next route can move
     # it. The report keeps the escapes of the names, as the database does.
     with open(drc_report) as handle:
-        marked = set(re.findall(r"net:(\S+)", handle.read()))
+        markers = [set(re.findall(r"net:(\S+)", text)) for text in handle.read().split("violation type:")[1:]]
+    marked = set().union(*markers) if markers else set()
     laid = [net for net in to_route if net.getWire() is not None]
-    kept = [net for net in laid if net.getName() not in marked]
+    kept = [net for net in signal_nets() if net.getId() in trunks and net.getName() not in marked
+            and wire_type(net) == "ROUTED"]
     set_types(kept, "FIXED")
     lines += [f"trunk nets routed on {layers}: {len(laid)}",
-              f"trunk nets in a marker of this route, left ROUTED: {len(laid) - len(kept)}"]
+              f"trunk nets in a marker of this route, left ROUTED: {len(marked & {net.getName() for net in laid})}"]
     lines += [f"  {net.getName()}" for net in laid if net.getName() in marked]
     lines += [f"trunk nets left without wire: {len(to_route) - len(laid)}"]
 
@@ -164,4 +256,37 @@ with open(summary, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("\n".join(lines))
 design.writeDb(target)
+
+# MARKERS
+# A trunk whose global route runs upright inside a band, on met2 where met4
+# is kept out, finds no room there on met3 alone: in r17 and its trials
+# clktrunk_clk_sample_1_net13000 (two pins 735 um apart, across band 2) ended
+# in 3 met3 shorts with three other trunks. The two-pin net in most markers
+# is laid again in a session of its own (a second route in one session still
+# reported the old wire's markers), on guides of an L: met3 along one pin's
+# row and met4 up the other pin's column, outside every band and clear of
+# the macros, with every other net held. Its result stands if it routes
+# clean.
+if to_route and not lguide and markers:
+    counts = {}
+    for names in markers:
+        for name in names:
+            counts[name] = counts.get(name, 0) + 1
+    candidates = [name for name in sorted(counts, key=lambda name: (-counts[name], name))
+                  if (net := block.findNet(name)) is not None and net.getId() in trunks
+                  and len(net.getITerms()) + len(net.getBTerms()) == 2]
+    if candidates:
+        command = ["openroad", "-python", "-no_init", "-no_splash", "-threads", os.environ["THREADS"],
+                   os.path.abspath(__file__), sys.argv[2], sys.argv[2], "--lguide", candidates[0]]
+        print(f"route_trunks: {candidates[0]} in {counts[candidates[0]]} markers, laid again on an L")
+        sys.stdout.flush()
+        status = subprocess.run(command).returncode
+        with open(os.path.join(reports, f"{stage}_lguide.rpt")) as handle:
+            lines += handle.read().splitlines()
+        if status not in (0, 4):
+            print(f"route_trunks: the L route of {candidates[0]} failed with code {status}", file=sys.stderr)
+            finish(status)
+        with open(summary, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print("\n".join(lines))
 finish(0 if not to_route or fixed else 1)

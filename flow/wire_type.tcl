@@ -140,11 +140,14 @@ proc set_wire_types {ids type} {
   return $count
 }
 
-# repair_antennas takes the wire off each net that it gives a diode or a
-# jumper. In a trial on r17's global route with FIXED trunks, 50 of them had
-# no wire after the antenna round and the route after it, so every FIXED net
-# is made ROUTED ahead of the repair and FIXED again after it where it kept
-# its wire. A net that lost its wire is routed again with the rest.
+# The router reads the design once a session, and a later route in the same
+# session still takes a net that was FIXED at the first one for fixed. So a
+# FIXED net must keep its wire through repair_antennas, which takes the wire
+# off each net that it gives a diode or a jumper: in a trial with FIXED
+# trunks 50 of them so treated had no wire after the next route. FIXED nets
+# are therefore made special around the repair, which then neither checks
+# nor repairs them; they get their diodes when they are routed
+# (flow/route_trunks.py).
 proc fixed_net_ids {} {
   set ids {}
   foreach net [[ord::get_db_block] getNets] {
@@ -155,23 +158,18 @@ proc fixed_net_ids {} {
   return $ids
 }
 
-proc repair_antennas_around_fixed {args} {
-  set ids [fixed_net_ids]
-  set_wire_types $ids ROUTED
-  repair_antennas {*}$args
+proc repair_antennas_beside_fixed {args} {
   set block [ord::get_db_block]
-  set kept {}
-  set lost {}
+  set ids [fixed_net_ids]
   foreach id $ids {
-    set net [odb::dbNet_getNet $block $id]
-    if {[$net getWire] eq "NULL"} {
-      lappend lost [$net getName]
-    } else {
-      lappend kept $id
-    }
+    [odb::dbNet_getNet $block $id] setSpecial
   }
-  set_wire_types $kept FIXED
-  puts "antennas: [llength $kept] FIXED nets kept their wire, [llength $lost] to route again:\
-    [join [lrange $lost 0 19] {, }]"
-  return $lost
+  set failed [catch {repair_antennas {*}$args} message]
+  foreach id $ids {
+    [odb::dbNet_getNet $block $id] clearSpecial
+  }
+  if {$failed} {
+    error $message
+  }
+  puts "antennas: [llength $ids] FIXED nets left out of the repair"
 }
