@@ -169,7 +169,7 @@ $(STAMPS)/grt.sum: FORCE
 
 $(STAMPS)/trunks.sum: FORCE
 	$(call stamp,flow/route_trunks.py flow/wire_type.tcl flow/padding.tcl flow/dfm_table.py,$(GRT_SETTINGS) DRT_END_ITERATION \
-	  TRUNK_ANTENNA_ROUNDS)
+	  TRUNK_ANTENNA_ROUNDS TRUNK_DRT_END_ITERATION)
 
 $(STAMPS)/route.sum: FORCE
 	$(call stamp,flow/route_detail.tcl flow/route_fences.tcl flow/wire_type.tcl $(BACK_END_SCRIPTS),$(ROUTE_SETTINGS))
@@ -182,6 +182,7 @@ $(FLOW_DIR)/4_1_grt.odb: $(STAMPS)/grt.sum $(FLOW_DIR)/3_cts.odb
 # Clock trunk nets are routed alone on the clock layers before the main route,
 # and held FIXED through it.
 $(FLOW_DIR)/4_2_trunks.odb: $(STAMPS)/trunks.sum $(FLOW_DIR)/4_1_grt.odb
+	rm -f $(REPORTS)/4_2_trunks_dropped.txt
 	$(OPENROAD_PY) -threads $(THREADS) flow/route_trunks.py 4_1_grt.odb 4_2_trunks.odb \
 	  2>&1 | tee $(LOGS)/4_2_trunks.log
 
@@ -204,7 +205,7 @@ $(REPORTS)/4_route_layers.rpt: flow/route_check.py $(FLOW_DIR)/4_route.odb
 # (flow/eco_route.sh). The database is written even with violations left,
 # and the check rule then fails on them, which stops the finish.
 ECO_SETTINGS := $(ROUTE_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS RCX_MAX RCX_MIN ECO_ROUTE_TRIES \
-  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CLOCK_SLEW ECO_REG_CLOCK_SLEW ECO_ANTENNA_ROUNDS TRUNK_ANTENNA_ROUNDS ECO_ROUNDS ECO_DETOUR_BUFFER
+  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CLOCK_SLEW ECO_REG_CLOCK_SLEW ECO_ANTENNA_ROUNDS TRUNK_ANTENNA_ROUNDS TRUNK_DRT_END_ITERATION ECO_ROUNDS ECO_DETOUR_BUFFER
 
 $(STAMPS)/eco.sum: FORCE
 	$(call stamp,flow/eco.sh flow/eco.tcl flow/clock_balance.tcl flow/eco_guides.py flow/eco_route.tcl flow/eco_route.sh \

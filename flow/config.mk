@@ -106,6 +106,10 @@ export ANTENNA_MARGIN := 20
 # rounds of diodes for the clock trunks in their own route (flow/route_trunks.py);
 # one round left 1 of 8 trunk nets over the ratio on r17's global route
 export TRUNK_ANTENNA_ROUNDS := 3
+# iterations of the trunk route: on r17's global route its markers stood at 3
+# from iteration 6 on, and in an ECO round the markers between held nets
+# cannot be mended there (r19 trial: 30 iterations over 20 minutes)
+export TRUNK_DRT_END_ITERATION := 10
 # the count stood at about 700 from iteration 20 on (run r04)
 export DRT_END_ITERATION := 30
 # met4 blockage outside the SRAM's long sides during detailed route: width,

@@ -37,8 +37,12 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
     --report "$reports/${output}_guides.rpt"
   # Trunk nets that the repair changed are routed alone on the clock layers
   # and held FIXED before the rest is routed. Exit code 3 means that the
-  # router stopped on a pin without access point; the round's route then
-  # lays those trunk nets with the rest.
+  # router stopped on a pin without access point: the net of that pin is in
+  # 5_eco_N_trunks_dropped.txt, and the round's route starts by routing it
+  # from scratch, as after its own DRT-1231, and lays the trunks with the
+  # rest. A second trunk route with that net held back crashed in a trial
+  # (the router's write-back, with FIXED nets in the design).
+  : > "$reports/${output}_trunks_dropped.txt"
   set +e
   openroad -python -no_init -no_splash -threads "$THREADS" "$flow/route_trunks.py" \
     "${output}_repair.odb" "${output}_trunks.odb" > "$logs/${output}_trunks.log" 2>&1

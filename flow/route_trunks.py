@@ -70,6 +70,16 @@ def signal_nets():
             if net.getSigType() not in ("POWER", "GROUND") and not net.isSpecial()]
 
 
+# Nets on which an earlier session stopped with DRT-1231 lose their wire.
+if os.path.isfile(os.path.join(reports, f"{stage}_dropped.txt")) and not lguide:
+    with open(os.path.join(reports, f"{stage}_dropped.txt")) as handle:
+        for line in handle:
+            net = block.findNet(line.split()[0])
+            if net is None:
+                print(f"route_trunks: {line.split()[0]} of the dropped list is not in the design", file=sys.stderr)
+                finish(1)
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
 to_route = [net for net in signal_nets() if net.getId() in trunks and net.getWire() is None]
 lines = [f"trunk nets: {len(trunks)}", f"trunk nets without wire, routed here: {len(to_route)}"]
 if lguide:
@@ -116,14 +126,37 @@ def restore_others():
 
 # A pin without access point (DRT-1231) stops the router after it has taken
 # the wires out of the database, so nothing is written and the stage exits
-# with code 3: an ECO round then routes its trunk nets with the rest.
+# with code 3. Where the pin is on a net that is not routed here, the net is
+# added to DROPPED, and the next session takes its wire off and holds it
+# back, as the ECO route does (in r19's first ECO round the reset pin of
+# staging_weights[452] stopped the trunk route); eco.sh then runs the stage
+# again. Markers between held nets cannot be mended here, so the route has
+# TRUNK_DRT_END_ITERATION iterations.
+dropped_file = os.path.join(reports, f"{stage}_dropped.txt")
+
+
 def route():
     start = time.time()
+    tcl("utl::teeStringBegin")
     try:
-        tcl(f"detailed_route -droute_end_iter {os.environ['DRT_END_ITERATION']} -output_drc {drc_report} -verbose 1")
+        tcl(f"detailed_route -droute_end_iter {os.environ['TRUNK_DRT_END_ITERATION']} -output_drc {drc_report} "
+            "-verbose 1")
     except RuntimeError as error:
+        text = tcl("utl::teeStringEnd")
         print(f"route_trunks: detailed route stopped: {error}", file=sys.stderr)
+        found = re.search(r"Pin (\S+)/(\S+) does not have access point", text)
+        inst = block.findInst(found.group(1)) if found else None
+        if inst is None and found:
+            inst = block.findInst(found.group(1).replace("\\", ""))
+        iterm = inst.findITerm(found.group(2)) if inst else None
+        net = iterm.getNet() if iterm else None
+        if net is not None and net.getId() not in {other.getId() for other in to_route}:
+            with open(dropped_file, "a") as handle:
+                handle.write(f"{net.getName()} {inst.getName()}/{found.group(2)}\n")
+            print(f"route_trunks: no access point at {inst.getName()}/{found.group(2)}, "
+                  f"net {net.getName()} is held back next time")
         finish(3)
+    tcl("utl::teeStringEnd")
     print(f"route_trunks: detailed route {time.time() - start:.0f} s")
 
 
