@@ -299,7 +299,14 @@ detailed routing. Clock wires are estimated with the mean resistance and capacit
 and met4, the layers that the trunk nets are given. A leaf driver whose worst clock pin is
 over 0.20 ns at ss (150 ps at tt with margin) is resized or split in two. On the routed
 database the ECO splits any clock net whose extracted slew at ss is over 0.75 ns, since the
-router can leave met3 and met4 on long nets with many loads.
+router can leave met3 and met4 on long nets with many loads, and any net whose flip-flop clock
+pins are over 0.24 ns at ss (the 150 ps tt limit by the ss to tt ratio of 1.50 to 1.72 measured
+on r17).
+
+The trunk nets are routed before every other net, alone, with met3 and met4 as the router's
+only layers, and get their antenna diodes in that route. Their wires are then held FIXED, so
+that the main route and the ECO work round them (``flow/route_trunks.py``). A trunk that
+crosses a band runs across it on met3 and steps up or down on met4 outside it.
 
 In run r15 the sign-off command measured these figures on extracted parasitics:
 
@@ -364,7 +371,7 @@ restrictions. The routed block is measured against each one for the DFM table.
      - met4 obstructions over the full die height, macros between bands
      - band share of met4 tracks, and block met4 shapes inside a band (zero)
    * - Clock nets above the leaf buffers on met3 and met4
-     - layer range on the trunk nets before clock routing
+     - trunk nets routed alone on met3 and met4 before the main route, then held FIXED
      - met1 and met2 wire on trunk nets beyond pin access
    * - One site of padding each side of cells with five or more signal pins
      - placement padding on masters found by counting signal pins

@@ -117,6 +117,7 @@ Open:
 ## Running
 
 The test command is `make test` (`tests/run_ci.sh`): model tests, the four-state reset check,
+the wire type check (`make check-wire-type`),
 `signoff run signoff/nerine_ccs.toml --only lock,design,bench,coverage,mutants`, synthesis,
 floorplan and global placement with the flow's CI checks (`make ci-flow`), and
 `signoff run --early` on the placed database. It takes about 12 minutes on 8 threads.
@@ -128,7 +129,8 @@ floorplan and global placement with the flow's CI checks (`make ci-flow`), and
 | `make place` | `build/flow/2_place.odb`, reports and pictures in `build/flow/reports/` |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make cts` | `build/flow/3_cts.odb`, with timing in both modes |
-| `make route` | `build/flow/4_1_grt.odb` (stops on overflow or slack below its floors), `build/flow/4_route.odb`, the layer check |
+| `make route` | `build/flow/4_1_grt.odb` (stops on overflow or slack below its floors), `build/flow/4_2_trunks.odb` (clock trunks routed alone on met3 and met4 and held FIXED), `build/flow/4_route.odb`, the layer check |
+| `make check-wire-type` | `flow/wire_type.tcl` on a small wire of its own, with two bad streams it must refuse |
 | `make eco` | `build/flow/5_eco.odb`: the routed database repaired on its extracted parasitics in up to four rounds, with only the changed nets routed again each round, and the ECO check |
 | `make finish` | `build/flow/6_final.odb`, `.def`, `.gds`, SPEF per corner, timing on the SPEF |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists and SDC in `build/handoff/`, each read back by KLayout, OpenROAD or OpenSTA; `make handoff-update` copies the LEF and Liberty views to `handoff/` |

@@ -261,6 +261,43 @@ buffers is buffered whatever its estimate. The global router lays many long nets
 met2, whose resistance the estimate does not see, and in r10 such nets of 1.1 to 1.7 mm reached
 1.15 ns at ss once routed.
 
+### Clock trunks
+
+The DFM rule keeps clock nets above the leaf buffers on met3 and met4. The detailed router has
+one layer range for all nets, and the clock range of `set_routing_layers` reaches only the global
+route. With met1 in the range, a hop of a few um between two trunk cells stays on met1 or met2:
+r15 had 3,048 such segments over 2 um. `route_trunks.py` (stage `4_2_trunks.odb`) therefore
+routes the trunk nets (nets with a load that passes the clock on, as the DFM table counts them)
+before any other net, alone, with `CLOCK_LAYERS` as the router's only layers, so that each pin is
+reached by a via stack. For that route every other net without wire is made special, with its
+guides set aside and put back afterwards, and every net with a wire is held FIXED.
+
+A long trunk on met3 and met4 into a small clock input can break the antenna ratio, so the trunks
+get their diodes in the same session, in up to `TRUNK_ANTENNA_ROUNDS` rounds of `repair_antennas`
+with `ANTENNA_MARGIN` and a route of the nets it changed. The trunk wires are then laid again with
+the wire type FIXED (`set_wire_type` in `wire_type.tcl`), which the router neither rips up nor
+writes back, so that the main route works round them. `set_wire_type` lays the wire again op by op
+and compares the raw op streams, which may differ only in the type bits (FLW-0121 otherwise);
+`make check-wire-type` runs it on a small wire of its own, with two bad streams that the
+comparison must refuse.
+
+A trunk in a marker of that route stays ROUTED. On r17's global route one net,
+`clktrunk_clk_sample_1_net13000` (two pins 735 um apart), ran upright inside band 2, where its
+global route had used met2, and left 3 met3 shorts with three other trunks. The two-pin trunk in
+most markers is therefore laid again in a session of its own, on guides of an L: met3 along one
+pin's row and met4 up the other pin's column, outside every band and clear of the macros, with
+every other net held. A second route in the same session is no check: the router reads the
+design once a session, and there it still reported the markers of the wire that had been taken
+off. The second session's markers decide which trunks become FIXED.
+
+The router also takes a net that was FIXED at the first route of a session for fixed at every
+later route of that session. `repair_antennas` takes the wire off each net it repairs, and in a
+trial 50 FIXED trunks so treated ended without wire. Every later antenna repair
+(`repair_antennas_beside_fixed` in `wire_type.tcl`, in the route stage and the ECO) therefore
+runs with the FIXED nets made special, so that it neither checks nor repairs them.
+
+### Detailed route
+
 `route_detail.tcl` puts a temporary met4 blockage outside each long side of every SRAM, open
 0.5 um either side of each connected pin, so that the router enters those
 pins with a via3 and not along the macro edge. It routes met1 to met4 for at most
@@ -287,6 +324,7 @@ and that input is the result. Each round runs as a sequence of sessions, with `N
 | Extraction of `IN.odb`, one corner a session | `finish_rcx.tcl` | `IN_ss.spef`, `IN_ff.spef` |
 | Repair and legalization | `eco.tcl` | `5_eco_N_repair.odb`, `reports/5_eco_N_repair.rpt`, `reports/5_eco_N_nets.txt` |
 | Guides of the routed database kept | `eco_guides.py` | `5_eco_N_repair.odb` rewritten, `reports/5_eco_N_guides.rpt` |
+| Trunk nets that the repair changed, routed alone and held FIXED | `route_trunks.py` | `5_eco_N_trunks.odb`, `reports/5_eco_N_trunks.rpt` |
 | Detailed route, antennas and fill, at most `ECO_ROUTE_TRIES` sessions | `eco_route.sh`, `eco_route.tcl` | `5_eco_N.odb`, `reports/5_eco_N.rpt` |
 
 `eco.sh` then copies the last routed result to `5_eco.odb` and writes `reports/5_eco.rpt`: the
@@ -297,10 +335,13 @@ The check (`eco_check.sh`) writes `reports/5_eco_clean.rpt`.
 
 `eco.tcl` reads the ss SPEF (max RC) and the ff SPEF (min RC) of its input, and counts the pins
 over their slew and capacitance limits without margin. Clock nets come first, since `repair_design`
-leaves them alone. A clock net with an input pin over `ECO_CLOCK_SLEW` (0.75 ns) at ss has its
-loads split in two halves behind largest clock buffers (`repair_clock_net_slew` in
-`clock_balance.tcl`). In r10 one such net ran 1.6 mm on met1 and met2 and reached its 38 clock
-gates at 1.04 ns. Then `repair_design` runs for slew and capacitance with the margins
+leaves them alone. A clock net with an input pin over `ECO_CLOCK_SLEW` (0.75 ns) at ss, or with a flip-flop
+clock pin over `ECO_REG_CLOCK_SLEW` (0.24 ns) at ss, has its loads split in two halves behind
+largest clock buffers (`repair_clock_net_slew` in `clock_balance.tcl`). In r10 one such net ran
+1.6 mm on met1 and met2 and reached its 38 clock gates at 1.04 ns. The flip-flop figure stands for
+the 150 ps limit at tt: on r17's final database the slew at ss over that at tt ran from 1.50 to
+1.72 on register clock pins, and in r17 one leaf net laid round the trunk wires reached 165 ps at
+tt (282 ps at ss) with nothing to repair it. A later round also runs while such a net is left. Then `repair_design` runs for slew and capacitance with the margins
 `ECO_SLEW_MARGIN` and `ECO_CAP_MARGIN` (10%) and `REPAIR_MAX_WIRE`, followed by the detoured nets,
 setup repair, and hold repair with `HOLD_MARGIN` in functional mode and again with `scan_en` and
 `test_mode` free, so that the shift paths are repaired too. A detoured net is one that
@@ -327,7 +368,12 @@ open, and every other net the guides that its wire follows.
 
 ### Route
 
-Each route runs in a fresh session from `5_eco_N_repair.odb`, with the met4 edge fences of the
+The trunk nets that lost their wire to the repair (a split clock net, a moved clock cell) are
+routed first by `route_trunks.py`, as in the route stage, with every routed net held FIXED. If its
+router stops on a pin without access point (exit code 3), the round copies the repaired database
+and its route lays those trunks with the rest.
+
+Each route runs in a fresh session from `5_eco_N_trunks.odb`, with the met4 edge fences of the
 route stage (`route_fences.tcl`) in place. A net that kept its wire counts as routed, so the
 router's first three iterations route only the nets without a wire, and later iterations only
 rip up nets at markers.
@@ -343,7 +389,8 @@ sessions the stage stops with FLW-0084.
 
 After a clean return, `check_antennas` runs. On any antenna net up to `ECO_ANTENNA_ROUNDS` (3)
 rounds of `repair_antennas` and detailed routing follow in the same session, since a second
-route after a clean one stays incremental. The diodes of each round, here and in the route
+route after a clean one stays incremental. FIXED nets are left out of the repair, as in the route
+stage. The diodes of each round, here and in the route
 stage, are legalized with every other cell locked (`legalize_new_cells` in `padding.tcl`), so
 that they keep the padding of their neighbours. `repair_antennas` places them without it. Fill is placed and `5_eco_N.odb` is written even with
 violations left, so that they can be inspected and timed.
