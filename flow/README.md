@@ -384,7 +384,11 @@ them back only at its end. A database written after the error holds no wires at 
 second `detailed_route` in the same session reroutes the whole block. The session therefore
 writes nothing. It records the net in `reports/5_eco_N_dropped.txt` and exits with code 3, and
 the next session drops the wires of the recorded nets before routing, and routes them from scratch
-along their guides, without a global route that would change the guides of every net. After `ECO_ROUTE_TRIES` (4)
+along their guides, without a global route that would change the guides of every net. Such a
+session takes every FIXED net as ROUTED and makes those that keep a wire FIXED again before it
+writes: in r19 it crashed in the router's write-back (`dbITerm::setAccessPoint`) with FIXED nets
+present, and with them taken as ROUTED it routed clean (r19b), though the router may then move
+trunks. After `ECO_ROUTE_TRIES` (4)
 sessions the stage stops with FLW-0084.
 
 After a clean return, `check_antennas` runs. On any antenna net up to `ECO_ANTENNA_ROUNDS` (3)
