@@ -205,7 +205,7 @@ $(REPORTS)/4_route_layers.rpt: flow/route_check.py $(FLOW_DIR)/4_route.odb
 # (flow/eco_route.sh). The database is written even with violations left,
 # and the check rule then fails on them, which stops the finish.
 ECO_SETTINGS := $(ROUTE_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS RCX_MAX RCX_MIN ECO_ROUTE_TRIES \
-  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CLOCK_SLEW ECO_REG_CLOCK_SLEW ECO_ANTENNA_ROUNDS TRUNK_ANTENNA_ROUNDS TRUNK_DRT_END_ITERATION ECO_ROUNDS ECO_DETOUR_BUFFER
+  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CLOCK_SLEW ECO_REG_CLOCK_SLEW ECO_ANTENNA_ROUNDS TRUNK_ANTENNA_ROUNDS TRUNK_DRT_END_ITERATION TRUNK_ECO_TRIES ECO_ROUNDS ECO_DETOUR_BUFFER
 
 $(STAMPS)/eco.sum: FORCE
 	$(call stamp,flow/eco.sh flow/eco.tcl flow/clock_balance.tcl flow/eco_guides.py flow/eco_route.tcl flow/eco_route.sh \

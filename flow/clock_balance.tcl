@@ -1,9 +1,11 @@
 # CLOCK LOAD SPLIT
 # A driver's loads are split in two halves along the longer side, each behind
 # a largest clock buffer at its centre, so that both drive and wire shrink.
-proc split_clock_loads {driver prefix counter} {
+proc split_clock_loads {driver prefix counter {loads {}}} {
   set largest [lindex $::env(CTS_BUFFERS) end]
-  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
+  if {![llength $loads]} {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
+  }
   set points [lmap load $loads {
     set box [[[sta::sta_to_db_pin $load] getInst] getBBox]
     list $load [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -101,11 +103,39 @@ proc slow_clock_drivers {limit register_limit} {
   return $worst
 }
 
+# A net that feeds both sinks and cells passing the clock on (buffers, delay
+# cells, clock gates) has only its sinks split, when no passing cell is over
+# LIMIT: the new buffers' nets are then leaves, and the one trunk that the
+# split changes is the driver's own net (in r19b splitting all loads made 4
+# trunk nets of 25 to 32 pins, which took 135 met1/met2 segments).
+proc passes_clock {pin} {
+  foreach iterm [[[sta::sta_to_db_pin $pin] getInst] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc repair_clock_net_slew {limit register_limit} {
   set added 0
   dict for {driver slew} [slow_clock_drivers $limit $register_limit] {
-    puts [format "clock net slew: %.3f ns at ss behind %s, loads split" $slew $driver]
-    incr added [split_clock_loads $driver clkslew clock_slew_buffers]
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
+    set sinks {}
+    set slow_passing 0
+    foreach load $loads {
+      if {![passes_clock $load]} {
+        lappend sinks $load
+      } elseif {[get_property $load slew_max] > $limit} {
+        set slow_passing 1
+      }
+    }
+    if {$slow_passing || [llength $sinks] < 2 || [llength $sinks] == [llength $loads]} {
+      set sinks {}
+    }
+    puts [format "clock net slew: %.3f ns at ss behind %s, %s split" $slew $driver \
+      [expr {[llength $sinks] ? "[llength $sinks] sinks of [llength $loads] loads" : "loads"}]]
+    incr added [split_clock_loads $driver clkslew clock_slew_buffers $sinks]
   }
   return $added
 }

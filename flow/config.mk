@@ -110,6 +110,9 @@ export TRUNK_ANTENNA_ROUNDS := 3
 # from iteration 6 on, and in an ECO round the markers between held nets
 # cannot be mended there (r19 trial: 30 iterations over 20 minutes)
 export TRUNK_DRT_END_ITERATION := 10
+# trunk route sessions of an ECO round: each pin without access point stops
+# one and is held back in the next (one such pin in r19)
+export TRUNK_ECO_TRIES := 3
 # the count stood at about 700 from iteration 20 on (run r04)
 export DRT_END_ITERATION := 30
 # met4 blockage outside the SRAM's long sides during detailed route: width,

@@ -38,22 +38,26 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   # Trunk nets that the repair changed are routed alone on the clock layers
   # and held FIXED before the rest is routed. Exit code 3 means that the
   # router stopped on a pin without access point: the net of that pin is in
-  # 5_eco_N_trunks_dropped.txt, and the round's route starts by routing it
-  # from scratch, as after its own DRT-1231, and lays the trunks with the
-  # rest. A second trunk route with that net held back crashed in a trial
-  # (the router's write-back, with FIXED nets in the design).
+  # 5_eco_N_trunks_dropped.txt, and the next try holds it back without its
+  # wire (in r19 the reset pin of staging_weights[452] stopped every session
+  # in which its net had a wire). The round's route lays that net from
+  # scratch. After TRUNK_ECO_TRIES stops the trunks are routed with the rest.
   : > "$reports/${output}_trunks_dropped.txt"
-  set +e
-  openroad -python -no_init -no_splash -threads "$THREADS" "$flow/route_trunks.py" \
-    "${output}_repair.odb" "${output}_trunks.odb" > "$logs/${output}_trunks.log" 2>&1
-  status=$?
-  set -e
+  status=3
+  for try in $(seq 1 "$TRUNK_ECO_TRIES"); do
+    set +e
+    openroad -python -no_init -no_splash -threads "$THREADS" "$flow/route_trunks.py" \
+      "${output}_repair.odb" "${output}_trunks.odb" > "$logs/${output}_trunks_$try.log" 2>&1
+    status=$?
+    set -e
+    [ "$status" -eq 3 ] || break
+  done
   if [ "$status" -eq 3 ]; then
     cp "$FLOW_DIR/${output}_repair.odb" "$FLOW_DIR/${output}_trunks.odb"
-    echo "trunk route stopped on a pin without access point; trunk nets routed with the rest" \
+    echo "trunk route stopped on a pin without access point in $TRUNK_ECO_TRIES tries; trunk nets routed with the rest" \
       > "$reports/${output}_trunks.rpt"
   elif [ "$status" -ne 0 ]; then
-    echo "[ERROR FLW-0087] the trunk route of ECO round $round failed, see $logs/${output}_trunks.log" >&2
+    echo "[ERROR FLW-0087] the trunk route of ECO round $round failed, see $logs/${output}_trunks_$try.log" >&2
     exit "$status"
   fi
   ECO_IN=$input ECO_OUT=$output "$flow/eco_route.sh"

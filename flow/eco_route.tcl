@@ -31,17 +31,9 @@ foreach line $dropped {
 if {[llength $dropped]} {
   puts "eco: [llength $dropped] nets without pin access routed from scratch"
 }
-# A session that routes such a net from scratch with FIXED nets in the
-# design crashed in the router's write-back (dbITerm::setAccessPoint, r19's
-# first ECO round), while the same retry without FIXED nets completed in
-# r15 and r16. Such a session therefore takes every FIXED net as ROUTED and
-# makes those that keep a wire FIXED again before it writes.
-set refix {}
-if {[llength $dropped]} {
-  set refix [fixed_net_ids]
-  set_wire_types $refix ROUTED
-  puts "eco: [llength $refix] FIXED nets taken as ROUTED in this session"
-}
+# The ECO's new and resized cells have no pin access yet, beside the routed
+# database's own; see reset_pin_access.
+reset_pin_access
 
 # EDGE FENCES
 source $flow/route_fences.tcl
@@ -120,12 +112,6 @@ if {[catch {check_placement -verbose -report_file_name $reports/${eco_out}_check
   utl::warn FLW 93 "placement check after fill: $message; see ${eco_out}_check.rpt"
 }
 global_connect
-
-set kept [lmap id $refix {
-  if {[[odb::dbNet_getNet $block $id] getWire] eq "NULL"} continue
-  set id
-}]
-set_wire_types $kept FIXED
 
 # OUTPUTS
 # The database is written even with violations left; the check rule after

@@ -233,6 +233,7 @@ if to_route:
           f"{len(fixed_here)} routed nets held fixed")
     # A session started with -python leaves the router on one thread.
     tcl(f"set_thread_count {os.environ['THREADS']}")
+    tcl("reset_pin_access")
     layers = os.environ["CLOCK_LAYERS"]
     tcl(f"set_routing_layers -signal {layers} -clock {layers}")
     route()
@@ -244,7 +245,19 @@ if to_route:
     # out of their repair. Held and FIXED nets are left out of it here too,
     # so only the nets routed in this session lose their wire to it, and
     # the router, which routed them in this session, lays them again.
-    antennas = int(tcl(f"check_antennas -report_file {antenna_report}"))
+    # On an ECO's database the nets that the round's route repairs are in
+    # the report too (12 in r19's 4_route.odb); only the nets routed here
+    # count.
+    def antenna_nets():
+        if os.path.exists(antenna_report):
+            os.remove(antenna_report)
+        if not int(tcl(f"check_antennas -report_file {antenna_report}")):
+            return []
+        with open(antenna_report) as handle:
+            names = set(re.findall(r"^Net: (\S+)", handle.read(), re.M))
+        return sorted(names & {net.getName() for net in to_route})
+
+    antennas = len(antenna_nets())
     lines.append(f"antenna nets after the trunk route: {antennas}")
     for round_number in range(1, int(os.environ["TRUNK_ANTENNA_ROUNDS"]) + 1):
         if not antennas:
@@ -262,7 +275,7 @@ if to_route:
                   file=sys.stderr)
             finish(1)
         route()
-        antennas = int(tcl(f"check_antennas -report_file {antenna_report}"))
+        antennas = len(antenna_nets())
         lines.append(f"antenna round {round_number}: {len(again)} trunk nets routed again after their diodes, "
                      f"{antennas} antenna nets left")
     restore_others()
@@ -274,6 +287,9 @@ if to_route:
     with open(drc_report) as handle:
         markers = [set(re.findall(r"net:(\S+)", text)) for text in handle.read().split("violation type:")[1:]]
     marked = set().union(*markers) if markers else set()
+    # A trunk still over the antenna ratio is left to the next route's repair.
+    left = antenna_nets() if antennas else []
+    marked |= set(left)
     laid = [net for net in to_route if net.getWire() is not None]
     kept = [net for net in signal_nets() if net.getId() in trunks and net.getName() not in marked
             and wire_type(net) == "ROUTED"]
@@ -281,7 +297,8 @@ if to_route:
     lines += [f"trunk nets routed on {layers}: {len(laid)}",
               f"trunk nets in a marker of this route, left ROUTED: {len(marked & {net.getName() for net in laid})}"]
     lines += [f"  {net.getName()}" for net in laid if net.getName() in marked]
-    lines += [f"trunk nets left without wire: {len(to_route) - len(laid)}"]
+    lines += [f"trunk nets left without wire: {len(to_route) - len(laid)}",
+              f"trunk nets over the antenna ratio, left ROUTED: {len(left)}"]
 
 fixed = sum(1 for net in signal_nets() if net.getId() in trunks and wire_type(net) == "FIXED")
 lines.append(f"trunk nets with a FIXED wire: {fixed}")

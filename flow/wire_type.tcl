@@ -158,18 +158,70 @@ proc fixed_net_ids {} {
   return $ids
 }
 
+# The repair reads the nets' guides into the global router, which takes no
+# special net and crashed on the guides of one (GlobalRouter::mergeSegments,
+# in an ECO trunk route trial with routed nets held FIXED), so the guides of
+# the nets made special are set aside around it.
 proc repair_antennas_beside_fixed {args} {
   set block [ord::get_db_block]
   set ids [fixed_net_ids]
+  set guides {}
   foreach id $ids {
-    [odb::dbNet_getNet $block $id] setSpecial
+    set net [odb::dbNet_getNet $block $id]
+    dict set guides $id [lmap guide [$net getGuides] {
+      list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isConnectedToTerm] [$guide isJumper]
+    }]
+    $net clearGuides
+    $net setSpecial
   }
   set failed [catch {repair_antennas {*}$args} message]
   foreach id $ids {
-    [odb::dbNet_getNet $block $id] clearSpecial
+    set net [odb::dbNet_getNet $block $id]
+    $net clearSpecial
+    foreach entry [dict get $guides $id] {
+      lassign $entry layer via box congested to_term jumper
+      set guide [odb::dbGuide_create $net $layer $via $box $congested]
+      $guide setIsConnectedToTerm $to_term
+      $guide setIsJumper $jumper
+    }
   }
   if {$failed} {
     error $message
   }
   puts "antennas: [llength $ids] FIXED nets left out of the repair"
+}
+
+# PIN ACCESS
+# A routed database keeps the router's pin access: a pattern index on each
+# instance and access points on the masters and the block. An ECO leaves its
+# new and resized cells without one, and with FIXED nets in the design such
+# a mixed set crashed the router's write-back (dbITerm::setAccessPoint, r19's
+# first ECO round and a trunk route trial on its repaired database). The
+# whole set is cleared, so that the router works out pin access for every
+# instance as on a placed database; no shape changes.
+proc reset_pin_access {} {
+  set block [ord::get_db_block]
+  set patterns {}
+  foreach inst [$block getInsts] {
+    set index [$inst getPinAccessIdx]
+    set master [$inst getMaster]
+    if {$index >= 0 && (![dict exists $patterns $master] || [dict get $patterns $master] < $index)} {
+      dict set patterns $master $index
+    }
+    $inst setPinAccessIdx -1
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  dict for {master last} $patterns {
+    for {set index 0} {$index <= $last} {incr index} {
+      $master clearPinAccess $index
+    }
+  }
+  set points [$block getAccessPoints]
+  foreach point $points {
+    odb::dbAccessPoint_destroy $point
+  }
+  puts "pin access: patterns of [dict size $patterns] masters and [llength $points] block access points cleared"
 }
