@@ -291,12 +291,32 @@ if to_route:
     left = antenna_nets() if antennas else []
     marked |= set(left)
     laid = [net for net in to_route if net.getWire() is not None]
+    # BLOCKING WIRES
+    # In an ECO round every other routed net is held FIXED, and a trunk whose
+    # via stack or path finds such a wire in the way ends in a marker with it
+    # (a trial on r19b's first repaired database: 16 markers, most of them
+    # shorts at trunk pins). The wire of each such net that is no trunk is
+    # taken off, so that the round's route lays it again round the trunk,
+    # which stays ROUTED there.
+    laid_names = {net.getName() for net in laid}
+    blockers = {}
+    for names in markers:
+        if names & laid_names:
+            for name in names - laid_names:
+                net = block.findNet(name)
+                if net is not None and net.getId() in fixed_here and net.getId() not in trunks \
+                        and net.getWire() is not None:
+                    blockers[net.getName()] = net
+    for net in blockers.values():
+        odb.dbWire_destroy(net.getWire())
     kept = [net for net in signal_nets() if net.getId() in trunks and net.getName() not in marked
             and wire_type(net) == "ROUTED"]
     set_types(kept, "FIXED")
     lines += [f"trunk nets routed on {layers}: {len(laid)}",
               f"trunk nets in a marker of this route, left ROUTED: {len(marked & {net.getName() for net in laid})}"]
     lines += [f"  {net.getName()}" for net in laid if net.getName() in marked]
+    lines += [f"nets in a marker with a trunk routed here, wire taken off: {len(blockers)}"]
+    lines += [f"  {name}" for name in sorted(blockers)]
     lines += [f"trunk nets left without wire: {len(to_route) - len(laid)}",
               f"trunk nets over the antenna ratio, left ROUTED: {len(left)}"]
 

@@ -337,7 +337,11 @@ The check (`eco_check.sh`) writes `reports/5_eco_clean.rpt`.
 over their slew and capacitance limits without margin. Clock nets come first, since `repair_design`
 leaves them alone. A clock net with an input pin over `ECO_CLOCK_SLEW` (0.75 ns) at ss, or with a flip-flop
 clock pin over `ECO_REG_CLOCK_SLEW` (0.24 ns) at ss, has its loads split in two halves behind
-largest clock buffers (`repair_clock_net_slew` in `clock_balance.tcl`). In r10 one such net ran
+largest clock buffers (`repair_clock_net_slew` in `clock_balance.tcl`). Where the net feeds both
+sinks and cells that pass the clock on (buffers, delay cells, clock gates), and none of the latter
+is over its limit, only the sinks are split, so that the new buffers' nets are leaves and the one
+trunk that the split changes is the driver's own net. In r19b, splitting all loads made four
+trunk nets of 25 to 32 pins, which the ECO route laid with 135 met1 and met2 segments. In r10 one such net ran
 1.6 mm on met1 and met2 and reached its 38 clock gates at 1.04 ns. The flip-flop figure stands for
 the 150 ps limit at tt: on r17's final database the slew at ss over that at tt ran from 1.50 to
 1.72 on register clock pins, and in r17 one leaf net laid round the trunk wires reached 165 ps at
@@ -369,9 +373,23 @@ open, and every other net the guides that its wire follows.
 ### Route
 
 The trunk nets that lost their wire to the repair (a split clock net, a moved clock cell) are
-routed first by `route_trunks.py`, as in the route stage, with every routed net held FIXED. If its
-router stops on a pin without access point (exit code 3), the round copies the repaired database
-and its route lays those trunks with the rest.
+routed first by `route_trunks.py`, as in the route stage, with every routed net held FIXED. Its
+antenna check counts only the nets it routes, since the round's input can hold antenna nets that
+the round's own route repairs (12 in r19's `4_route.odb`), and a trunk left over the ratio stays
+ROUTED for that repair. If its router stops on a pin without access point (exit code 3), the net
+of that pin is held back without its wire in the next try (in r19 the reset pin of
+`staging_weights[452]` stopped every session in which its net had a wire), up to
+`TRUNK_ECO_TRIES` (3). After the last such stop the round copies the repaired database and its
+route lays those trunks with the rest. A trunk that ends in a marker with a held wire (most often
+a short at its via stack) stays ROUTED, and the wire of each net in such a marker that is no trunk
+is taken off, so that the round's route lays that net again round the trunk.
+
+A routed database keeps the router's pin access (a pattern index on each instance, access points
+on the masters and the block), and the ECO's new and resized cells have none. With FIXED nets in
+the design that mixed set crashed the router's write-back (`dbITerm::setAccessPoint`) in r19's
+first ECO round and in a trunk route trial on its repaired database; the same trial with the set
+cleared wrote back. Every ECO route session and trunk route therefore clears it first
+(`reset_pin_access` in `wire_type.tcl`), and the router works out pin access for every instance.
 
 Each route runs in a fresh session from `5_eco_N_trunks.odb`, with the met4 edge fences of the
 route stage (`route_fences.tcl`) in place. A net that kept its wire counts as routed, so the
@@ -384,17 +402,17 @@ them back only at its end. A database written after the error holds no wires at 
 second `detailed_route` in the same session reroutes the whole block. The session therefore
 writes nothing. It records the net in `reports/5_eco_N_dropped.txt` and exits with code 3, and
 the next session drops the wires of the recorded nets before routing, and routes them from scratch
-along their guides, without a global route that would change the guides of every net. Such a
-session takes every FIXED net as ROUTED and makes those that keep a wire FIXED again before it
-writes: in r19 it crashed in the router's write-back (`dbITerm::setAccessPoint`) with FIXED nets
-present, and with them taken as ROUTED it routed clean (r19b), though the router may then move
-trunks. After `ECO_ROUTE_TRIES` (4)
-sessions the stage stops with FLW-0084.
+along their guides, without a global route that would change the guides of every net. The FIXED
+trunks stay FIXED in such a session. (r19b took them as ROUTED, to avoid the write-back crash, and
+the router then laid 26 trunk nets that the repair had not changed again, with 45 met1 and met2
+segments.) After `ECO_ROUTE_TRIES` (4) sessions the stage stops with FLW-0084.
 
 After a clean return, `check_antennas` runs. On any antenna net up to `ECO_ANTENNA_ROUNDS` (3)
 rounds of `repair_antennas` and detailed routing follow in the same session, since a second
 route after a clean one stays incremental. FIXED nets are left out of the repair, as in the route
-stage. The diodes of each round, here and in the route
+stage, and their guides are set aside around it: the repair reads guides into the global router,
+which takes no special net, and it crashed in `GlobalRouter::mergeSegments` in a trunk route
+trial with guides left on them. The diodes of each round, here and in the route
 stage, are legalized with every other cell locked (`legalize_new_cells` in `padding.tcl`), so
 that they keep the padding of their neighbours. `repair_antennas` places them without it. Fill is placed and `5_eco_N.odb` is written even with
 violations left, so that they can be inspected and timed.
