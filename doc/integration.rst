@@ -6,10 +6,10 @@ channel processor. The ports, registers and timing are specified in the interfac
 This page covers what the chip needs to place, connect, power and clock the block, and how
 software brings it up.
 
-Every measured figure on this page comes from run r15 and stands in the table under
-`Measured figures`_. The other sections refer to that table. Release 1.0 is built by the flow
-of r15 (commit d901292). The sign-off command passes it, and one DFM rule is missed, as the
-Status section of the README gives.
+Every measured figure on this page comes from run r20 (commit a71beb1), whose views are the
+ones committed under ``handoff/``, and stands in the table under `Measured figures`_. The other
+sections refer to that table. Release 1.0 (commit e0124e5, run r16) had views of its own; the
+status of both is in the README.
 
 Views
 -----
@@ -243,7 +243,7 @@ inactive while ``scan_en`` is high.
 Measured figures
 ----------------
 
-From the sign-off run of r15 (``build/signoff/full/report.json``) unless noted. Clock latency
+From the sign-off run of r20 (``build/signoff/full/report.json``) unless noted. Clock latency
 and skew are in ``func`` mode.
 
 .. list-table::
@@ -269,22 +269,22 @@ and skew are in ``func`` mode.
      - 1.28 mV, 0.071% of 1.8 V (VGND)
      - 2.4% of the 3% budget; estimate, SRAMs at 4 mW
    * - Clock latency ``clk_sample``, ss / tt / ff
-     - 5.775 / 3.188 / 2.082 ns
+     - 5.843 / 3.234 / 2.111 ns
      - mean at 336 port registers
    * - Clock latency ``clk_fabric``, ss / tt / ff
-     - 3.494 / 1.948 / 1.269 ns
+     - 3.343 / 1.870 / 1.220 ns
      - mean at 545 port registers
    * - Port skew ``clk_sample``, ss / tt / ff
-     - 0.364 / 0.179 / 0.102 ns
+     - 0.336 / 0.168 / 0.097 ns
      - limit 0.5 ns
    * - Port skew ``clk_fabric``, ss / tt / ff
-     - 0.441 / 0.237 / 0.150 ns
+     - 0.351 / 0.183 / 0.126 ns
      - limit 0.75 ns
    * - Power on the sustained workload
-     - 123.2 mW
+     - 123.4 mW
      - tt, ``func``, 226 us of the bench's workload run; estimate, SRAMs from their Liberty and 4 mW
    * - of which SRAMs / clock network / leakage
-     - 67.6 / 15.6 / 0.14 mW
+     - 67.6 / 15.8 / 0.14 mW
      - estimate for the SRAMs
 
 What the views do not model

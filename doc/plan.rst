@@ -308,13 +308,17 @@ only layers, and get their antenna diodes in that route. Their wires are then he
 that the main route and the ECO work round them (``flow/route_trunks.py``). A trunk that
 crosses a band runs across it on met3 and steps up or down on met4 outside it.
 
-In run r15 the sign-off command measured these figures on extracted parasitics:
+In run r20 the sign-off command measured these figures on extracted parasitics:
 
-* port registers within 0.364 ns of the ``clk_sample`` mean and 0.441 ns of the ``clk_fabric``
-  mean at ss,
-* worst register clock pin slew of 126.3 ps at tt,
-* ``clk_sample`` latency at the port registers of 5.77 ns at ss,
-* clock skew, as the command reports it, of 1.01 ns at ss.
+* port registers within 0.336 ns of the ``clk_sample`` mean and 0.351 ns of the ``clk_fabric``
+  mean at ss (0.168 and 0.183 ns at tt, 0.097 and 0.126 ns at ff),
+* worst register clock pin slew of 127.3 ps at tt,
+* ``clk_sample`` latency at the port registers of 5.84 ns at ss,
+* clock skew, as the command reports it, of 0.94 ns at ss.
+
+The DFM table of r20 counts 14 met1 and met2 segments over 2 um on 2 of the 1,698 trunk nets
+(r15: 3,048 on 1,474), both of them trunks that the ECO changed and whose own route ended in a
+marker (``doc/dfm_table.rst``).
 
 All buffers of the designed top stand outside the met4 bands, and any other cell on a
 trunk net is moved out of them, so that trunk nets can step vertically on met4 at either end.

@@ -210,7 +210,7 @@ detailed router's own count.
      - 40,077
      - 45.71%
    * - r19
-     - 6ddd6c4 (branch ``fixed-trunks``)
+     - 6ddd6c4 (branch ``fixed-trunks``, rebased as a0cade0)
      - first ECO round, stopped (router crash in its write-back)
      - +0.642 (global route parasitics after detailed route)
      - +1.918 (same)
@@ -221,7 +221,7 @@ detailed router's own count.
      - 39,923
      - 45.69%
    * - r19b
-     - 153f2ca (branch ``fixed-trunks``), ECO onward on r19's routed database
+     - 153f2ca (branch ``fixed-trunks``, rebased as b3b8d4c), ECO onward on r19's routed database
      - GDS and sign-off (SIGNOFF FAIL: rebuilt)
      - +0.264 (``req_data[8]`` to ``req_ready``)
      - +0.703 (output to ``ahb_hrdata``)
@@ -231,6 +231,31 @@ detailed router's own count.
      - 0 (router checker), 0 DRC
      - 39,923 at the route stage
      - 45.71%
+   * - r20t
+     - a71beb1, ECO onward on r19's routed database, 7 threads
+     - ECO (0 markers, 0 antenna nets; DFM trunk figure 36)
+     - +0.387 (all clocks, extracted ``5_eco_3`` in round 4, ECO's own timing)
+     -
+     -
+     - +0.050
+     - 0
+     - 0
+     -
+     -
+   * - r20
+     - a71beb1
+     - GDS and sign-off (SIGNOFF FAIL: rebuilt; DFM trunk figure 14)
+     - +0.227 (``req_data[8]`` to ``req_ready``)
+     - +0.743 (output to ``ahb_hrdata``)
+     - 0.000
+     - +0.049
+     - 0
+     - 0 (router checker), 0 DRC
+     - 40,050
+     - 45.70%
+
+The branch ``fixed-trunks`` was rebased onto main after r19b; the flow files of 6ddd6c4 and
+153f2ca are those of a0cade0 and b3b8d4c.
 
 Records: ``r01_first_placement.rst`` (LANES, outline, the scan output budget),
 ``r03_global_route_at_macro_edges.rst`` (clock tree, overflow at the macro edges),
@@ -247,5 +272,7 @@ kept, in a whole run), ``r15_eco_rounds.rst`` (the ECO in rounds with detoured n
 the trials, r14 on r13's routed database and the whole run r15), ``r16_release.rst`` (the
 release run of 1.0), ``r17_trunk_route.rst`` (clock trunks routed first on met3 and met4, a
 trial kept on a branch), ``r19_fixed_trunks.rst`` (clock trunks held FIXED after their own
-route, r19 and the ECO onward on its routed database, r19b, kept on a branch).
+route, r19 and the ECO onward on its routed database, r19b, kept on a branch),
+``r20_eco_trunks.rst`` (the ECO's trunk route completed: r20t on r19's routed database and the
+whole run r20).
 ``signoff.csv`` holds the main figures as written by the sign-off command's ``--record``.

@@ -296,6 +296,10 @@ trial 50 FIXED trunks so treated ended without wire. Every later antenna repair
 (`repair_antennas_beside_fixed` in `wire_type.tcl`, in the route stage and the ECO) therefore
 runs with the FIXED nets made special, so that it neither checks nor repairs them.
 
+In r20 the trunk stage left 1,694 trunk nets FIXED with 0 markers, and after the ECO 14
+segments over 2 um remained on 2 trunk nets that the ECO had changed (`runs/r20_eco_trunks.rst`;
+r15: 3,048).
+
 ### Detailed route
 
 `route_detail.tcl` puts a temporary met4 blockage outside each long side of every SRAM, open
