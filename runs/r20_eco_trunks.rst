@@ -33,8 +33,11 @@ Each trial ran ``flow/route_trunks.py`` on r19b's ``5_eco_1_repair.odb`` (6 trun
 A routed database keeps the router's pin access, and the ECO's new and resized cells have none
 (62 instances at index -1 in ``5_eco_1_repair.odb``, 86,236 with one). With that mixed set and
 FIXED nets present the write-back crashed in r19 and in the fifth attempt's retry trial; with it
-cleared it did not. The pin without access point has another cause, which was not found: it
-stops every session in which its net has a wire, and not one in which it has none.
+cleared, that trial and every ECO session since wrote back. The pin without access point has
+another cause, which was not found. It stopped the first trunk route of rounds 1 and 2 in r19b
+and in r20t below, each time with its net's wire in place, and no session in which that net
+had no wire; in r20t's round 3, after round 2 had laid the net again from scratch, and in r20 it
+did not stop.
 
 Changes (a71beb1, branch ``fixed-trunks``)
 ------------------------------------------
@@ -64,7 +67,8 @@ ECO.
    * - ECO round
      - Result
    * - 1 (48 min)
-     - 2 clock nets over 0.75 ns at ss split (into clock gates, so all loads), 210 nets to route
+     - 2 clock nets over 0.75 ns at ss split (their loads are tree buffers and clock gates, which
+       pass the clock on, so all loads were split), 210 nets to route
        again; trunk route try 1 stopped on DRT-1231 at the same reset pin, try 2 with that net
        held back routed the 6 trunks (4 in markers, left ROUTED; 7 held wires taken off); the
        round's route laid ``net12187`` from scratch with 1,694 FIXED trunks present: 0 markers,
