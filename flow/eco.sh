@@ -6,8 +6,9 @@ logs=$FLOW_DIR/logs
 
 # ECO ROUNDS
 # A later round repairs the nets that the router laid longer beside the new
-# cells of the round before (25 slew pins at ss in r13). A round that finds
-# nothing to repair exits with code 4, and its input is the result.
+# cells of the round before (25 slew pins at ss in r13). A round whose repair
+# finds nothing exits with code 4; it still routes trunks that a round before
+# left on met1 or met2, and with none its input is the result.
 rm -f "$FLOW_DIR/5_eco.odb" "$reports/5_eco.rpt" "$FLOW_DIR"/5_eco_[0-9]*
 input=4_route
 summary=$reports/5_eco_rounds.txt
@@ -26,15 +27,19 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
     openroad -no_init -no_splash -threads "$THREADS" -exit -log "$logs/${output}_repair.log" "$flow/eco.tcl"
   status=$?
   set -e
+  # With nothing to repair the round still routes again the trunk nets that
+  # an earlier round's route left on met1 or met2 (route_trunks.py takes
+  # their wires off); with none, its input is the result.
+  repaired=1
   if [ "$status" -eq 4 ]; then
-    echo "round $round: $input has nothing to repair, $(( $(date +%s) - start )) s" >> "$summary"
-    sed 's/^/  /' "$reports/${output}_repair.rpt" >> "$summary"
-    break
+    repaired=0
+    echo "nothing repaired, guides unchanged" > "$reports/${output}_guides.rpt"
+  else
+    [ "$status" -eq 0 ] || exit "$status"
+    openroad -python -no_init -no_splash "$flow/eco_guides.py" --before "$FLOW_DIR/$input.odb" \
+      --db "$FLOW_DIR/${output}_repair.odb" --touched "$reports/${output}_nets.txt" \
+      --report "$reports/${output}_guides.rpt"
   fi
-  [ "$status" -eq 0 ] || exit "$status"
-  openroad -python -no_init -no_splash "$flow/eco_guides.py" --before "$FLOW_DIR/$input.odb" \
-    --db "$FLOW_DIR/${output}_repair.odb" --touched "$reports/${output}_nets.txt" \
-    --report "$reports/${output}_guides.rpt"
   # Trunk nets that the repair changed are routed alone on the clock layers
   # and held FIXED before the rest is routed. Exit code 3 means that the
   # router stopped on a pin without access point: the net of that pin is in
@@ -59,6 +64,13 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   elif [ "$status" -ne 0 ]; then
     echo "[ERROR FLW-0087] the trunk route of ECO round $round failed, see $logs/${output}_trunks_$try.log" >&2
     exit "$status"
+  fi
+  if [ "$repaired" -eq 0 ] && grep -qx "trunk nets without wire, routed here: 0" "$reports/${output}_trunks.rpt"; then
+    echo "round $round: $input has nothing to repair and no trunk on met1 or met2, $(( $(date +%s) - start )) s" \
+      >> "$summary"
+    sed 's/^/  /' "$reports/${output}_repair.rpt" >> "$summary"
+    rm -f "$FLOW_DIR/${output}_repair.odb" "$FLOW_DIR/${output}_trunks.odb"
+    break
   fi
   ECO_IN=$input ECO_OUT=$output "$flow/eco_route.sh"
   echo "round $round: $input repaired and routed into $output, $(( $(date +%s) - start )) s" >> "$summary"

@@ -41,6 +41,11 @@ if {$::env(ECO_ROUND) > 1 && $slew_pins == 0 && $cap_pins == 0 && $slow_clocks =
   puts $handle "pins over the slew limit: 0, over the capacitance limit: 0, clock nets over the ECO clock slew: 0"
   puts $handle "nothing to repair"
   close $handle
+  # flow/eco.sh may still route trunks again on it (see there), so the
+  # round's input is written without fill, as after a repair.
+  remove_fillers
+  close [open $reports/${eco_out}_nets.txt w]
+  write_db $::env(FLOW_DIR)/${eco_out}_repair.odb
   exit 4
 }
 

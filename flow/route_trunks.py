@@ -7,7 +7,7 @@ import time
 import odb
 from openroad import Design, Tech
 
-from dfm_table import Table, finish
+from dfm_table import CLOCK_LOW_LAYERS, PIN_ACCESS_UM, Table, finish
 
 # The detailed router has one layer range for all nets, and with met1 in it a
 # hop between two trunk cells a few um apart stays on met1 or met2. The trunk
@@ -80,8 +80,36 @@ if os.path.isfile(os.path.join(reports, f"{stage}_dropped.txt")) and not lguide:
                 finish(1)
             if net.getWire() is not None:
                 odb.dbWire_destroy(net.getWire())
+
+
+# TRUNKS ON LOW LAYERS
+# In an ECO round a trunk that an earlier round's route laid with met1 or
+# met2 beyond pin access (a trunk left in a marker of its trunk route: 30
+# segments on two such nets after r20t's first round) loses its wire and is
+# routed here again. The main stage's trunks have no wire yet.
+def low_segments(net):
+    count = 0
+    path = odb.dbWirePath()
+    step = odb.dbWirePathShape()
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    while paths.getNextPath(path):
+        while paths.getNextShape(step):
+            shape = step.shape
+            count += not shape.isVia() and shape.getTechLayer().getName() in CLOCK_LOW_LAYERS \
+                and shape.getLength() > PIN_ACCESS_UM * block.getDbUnitsPerMicron()
+    return count
+
+
+low = []
+if not lguide:
+    for net in signal_nets():
+        if net.getId() in trunks and net.getWire() is not None and low_segments(net):
+            low.append(net.getName())
+            odb.dbWire_destroy(net.getWire())
 to_route = [net for net in signal_nets() if net.getId() in trunks and net.getWire() is None]
-lines = [f"trunk nets: {len(trunks)}", f"trunk nets without wire, routed here: {len(to_route)}"]
+lines = [f"trunk nets: {len(trunks)}", f"trunk nets without wire, routed here: {len(to_route)}",
+         f"of which laid on met1 or met2 before, wire taken off: {len(low)}"] + [f"  {name}" for name in low]
 if lguide:
     net = block.findNet(lguide)
     if net is None or net.getId() not in trunks:
