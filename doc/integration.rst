@@ -6,8 +6,9 @@ channel processor. The ports, registers and timing are specified in the interfac
 This page covers what the chip needs to place, connect, power and clock the block, and how
 software brings it up.
 
-Every measured figure on this page comes from run r20 (commit a71beb1), whose views are the
-ones committed under ``handoff/``, and stands in the table under `Measured figures`_. The other
+Every measured figure on this page comes from run r22 (commit e9e8db7, a partial run: the ECO
+onward on the routed database of the whole runs r20 and r21), whose views are the ones committed
+under ``handoff/``, and stands in the table under `Measured figures`_. The other
 sections refer to that table. Release 1.0 (commit e0124e5, run r16) had views of its own; the
 status of both is in the README.
 
@@ -243,7 +244,7 @@ inactive while ``scan_en`` is high.
 Measured figures
 ----------------
 
-From the sign-off run of r20 (``build/signoff/full/report.json``) unless noted. Clock latency
+From the sign-off run of r22 (``build/signoff/full/report.json``) unless noted. Clock latency
 and skew are in ``func`` mode.
 
 .. list-table::
@@ -269,16 +270,16 @@ and skew are in ``func`` mode.
      - 1.28 mV, 0.071% of 1.8 V (VGND)
      - 2.4% of the 3% budget; estimate, SRAMs at 4 mW
    * - Clock latency ``clk_sample``, ss / tt / ff
-     - 5.843 / 3.234 / 2.111 ns
+     - 5.842 / 3.234 / 2.111 ns
      - mean at 336 port registers
    * - Clock latency ``clk_fabric``, ss / tt / ff
-     - 3.343 / 1.870 / 1.220 ns
+     - 3.354 / 1.876 / 1.223 ns
      - mean at 545 port registers
    * - Port skew ``clk_sample``, ss / tt / ff
-     - 0.336 / 0.168 / 0.097 ns
+     - 0.337 / 0.168 / 0.097 ns
      - limit 0.5 ns
    * - Port skew ``clk_fabric``, ss / tt / ff
-     - 0.351 / 0.183 / 0.126 ns
+     - 0.363 / 0.191 / 0.131 ns
      - limit 0.75 ns
    * - Power on the sustained workload
      - 123.4 mW

@@ -318,7 +318,8 @@ In run r20 the sign-off command measured these figures on extracted parasitics:
 
 The DFM table of r20 counts 14 met1 and met2 segments over 2 um on 2 of the 1,698 trunk nets
 (r15: 3,048 on 1,474), both of them trunks that the ECO changed and whose own route ended in a
-marker (``doc/dfm_table.rst``).
+marker. A later ECO round now routes such trunks again alone, and r22 (the ECO onward on the
+same routed database) counts 0 (``doc/dfm_table.rst``).
 
 All buffers of the designed top stand outside the met4 bands, and any other cell on a
 trunk net is moved out of them, so that trunk nets can step vertically on met4 at either end.

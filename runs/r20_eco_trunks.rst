@@ -222,9 +222,59 @@ split places each new buffer at the centre of its half of the loads, among route
 via stack down to a clock pin there finds wires of other nets in its way, which the round's
 route then moves only where the trunk gives way.
 
-Trial after r20 (branch ``trunk-reroute``, a262992, not run whole): a round also takes the wire
-off a trunk that an earlier round laid with met1 or met2 and routes it again alone, and a round
-whose repair finds nothing still does this. One such round on r20t's final database took 4
-trunks off, left all 4 in markers again with 22 held wires taken off, routed clean (0 markers,
-645 s) and went from 36 to 17 segments, on 3 nets. It was run before that branch's fill
-removal for such a round was added.
+Trunks laid on met1 or met2 routed again (e9e8db7)
+--------------------------------------------------
+
+After r20 (branch ``trunk-reroute``, a262992, rebased onto main as e9e8db7): a round's trunk
+route also takes the wire off a trunk that an earlier round laid with met1 or met2 beyond pin
+access and routes it again alone, and a round whose repair finds nothing still does this
+(``eco.tcl`` then writes its input without fill as the round's repaired database).
+
+* A first trial, one such round run by hand on r20t's final database before the fill removal
+  was added: 4 trunks taken off, all 4 in markers again, 22 held wires taken off, routed clean
+  (0 markers, 645 s); 36 to 17 segments, on 3 nets.
+* r22t: ``make THREADS=7 -o ... eco`` at a262992 on a copy of r20's build folder (the ECO
+  onward on r20's routed database). Round 1 as r20's (45 min); round 2 (20 min) repaired 17
+  slew pins and took the wires off r20's two remaining trunks (``clktop_clk_fabric_24`` and
+  ``clkslew_3``), which ended in markers again, with 10 held wires taken off; its route left
+  0 markers and 0 antenna nets (974 s); round 3 had nothing to repair and no trunk on met1 or
+  met2. **DFM trunk figure on its ``5_eco.odb``: 0 segments over 2 um.**
+
+r21 is one ``make signoff`` at a4f9568 (r20's views committed) from an empty build folder in a
+clean clone, 8 threads. It was stopped in ECO round 1, 84 minutes in, to give the machine to
+r22: its ``3_cts.odb``, ``4_1_grt.odb``, ``4_2_trunks.odb``, ``4_route.odb`` and
+``5_eco_1_repair.odb`` are byte for byte those of r20.
+
+r22 is ``SIGNOFF_ARGS=--record make -o 3_cts.odb -o 4_1_grt.odb -o 4_2_trunks.odb -o
+4_route.odb signoff`` at e9e8db7 on 8 threads, on a copy of r21's build folder without its ECO
+results: the ECO, finish, hand-off and sign-off on the routed database that r20 and r21 both
+built. It is a partial run, not a release run.
+
+ECO: round 1 (41 min) byte for byte r20's (and r22t's, run on 7 threads); round 2 (16 min)
+repaired 17 slew pins and routed again r20's two trunks left on met1 and met2, which ended in
+markers, with 10 held wires taken off; 0 markers, 0 antenna nets; round 3 had nothing to
+repair and no trunk on met1 or met2. ``5_eco_2.odb`` is byte for byte r22t's.
+
+.. code-block:: text
+
+   SIGNOFF FAIL nerine_ccs (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, levels, faults, record
+   scan       pass      29  tests/scan/run.sh build/flow/6_final.odb build/flow/scan_chains.json
+   fourstate  pass       2  tests/fourstate/run.sh
+   dfm        pass       6  openroad -python -no_init -no_splash flow/dfm_table.py build/flow/6_final.odb ...
+   floorplan  pass      20  openroad -python -no_init -no_splash flow/check_floorplan.py ...
+
+``rebuilt`` fails because the committed views were r20's. Every other check of the command
+passes, and **every row of the DFM table passes: 0 met1 or met2 segments over 2 um, 0.00 um of
+met1 and met2 on the 1,698 trunk nets.** Setup ``func`` at ss +0.227 ns (``clk_sample``,
+``req_data[8]`` to ``req_ready``) and +0.746 ns (``clk_fabric`` output to ``ahb_hrdata[12]``),
+shift +7.078 ns; hold at ff +0.049 ns (``clk_sample``) and +0.097 ns (``clk_fabric``). Port
+skew ss / tt / ff: ``clk_sample`` 0.337 / 0.168 / 0.097 ns, ``clk_fabric`` 0.363 / 0.191 /
+0.131 ns. Worst register clock pin slew 127.3 ps at tt. 0 pins over slew or capacitance
+limits, 0 antenna nets, DRC 0, LVS clean, router checker 0. 40,055 placed cells without taps
+and fill, 45.70%, 123.4 mW and IR 0.071% (estimates).
+
+r22's views and record figures are committed with the flow of e9e8db7. What the issue asks,
+one ``make signoff`` from an empty build at a commit on main giving SIGNOFF PASS with every own
+check passing, needs a whole run at that commit; r20, r21 and r22 show the stages up to
+``5_eco_1_repair.odb`` repeat byte for byte, and the ECO repeats across thread counts, but that
+run has not been made.

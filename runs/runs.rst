@@ -253,6 +253,39 @@ detailed router's own count.
      - 0 (router checker), 0 DRC
      - 40,050
      - 45.70%
+   * - r21
+     - a4f9568
+     - ECO round 1, stopped (stages to ``5_eco_1_repair.odb`` byte for byte r20's)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - r22t
+     - a262992 (branch ``trunk-reroute``), ECO onward on r20's routed database, 7 threads
+     - ECO (0 markers, 0 antenna nets; DFM trunk figure 0)
+     -
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+   * - r22
+     - e9e8db7, ECO onward on r21's routed database
+     - GDS and sign-off (SIGNOFF FAIL: rebuilt; DFM table 10 of 10)
+     - +0.227 (``req_data[8]`` to ``req_ready``)
+     - +0.746 (output to ``ahb_hrdata``)
+     - 0.000
+     - +0.049
+     - 0
+     - 0 (router checker), 0 DRC
+     - 40,055
+     - 45.70%
 
 The branch ``fixed-trunks`` was rebased onto main after r19b; the flow files of 6ddd6c4 and
 153f2ca are those of a0cade0 and b3b8d4c.
@@ -274,5 +307,6 @@ release run of 1.0), ``r17_trunk_route.rst`` (clock trunks routed first on met3 
 trial kept on a branch), ``r19_fixed_trunks.rst`` (clock trunks held FIXED after their own
 route, r19 and the ECO onward on its routed database, r19b, kept on a branch),
 ``r20_eco_trunks.rst`` (the ECO's trunk route completed: r20t on r19's routed database and the
-whole run r20).
+whole run r20, the stopped run r21, and the reroute of trunks left on met1 and met2 with
+r22t and r22).
 ``signoff.csv`` holds the main figures as written by the sign-off command's ``--record``.

@@ -2,16 +2,16 @@ name,figure,value
 nerine_ccs,bench_capture_frames_per_kcycle,250
 nerine_ccs,bench_lane_rate_permille,1000
 nerine_ccs,bench_readback_latency_cycles,8
-nerine_ccs,cell_area_um2,332606
+nerine_ccs,cell_area_um2,332619
 nerine_ccs,core_area_um2,5.83501e+06
 nerine_ccs,die_area_um2,5.98525e+06
 nerine_ccs,excepted_endpoints,2442
 nerine_ccs,exceptions,16
-nerine_ccs,hold_slack_ns,0.048568
+nerine_ccs,hold_slack_ns,0.048684
 nerine_ccs,max_delays_ns,12.5
 nerine_ccs,period_ns,12.5
 nerine_ccs,power_mw,123.356
-nerine_ccs,setup_slack_ns,0.227251
+nerine_ccs,setup_slack_ns,0.227338
 nerine_ccs,synth_cells,30762
 nerine_ccs,timed_endpoints,15060
-nerine_ccs,wire_length_um,2.53852e+06
+nerine_ccs,wire_length_um,2.5385e+06

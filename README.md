@@ -11,22 +11,19 @@ is hardened flat as one level, `nerine_ccs`, with our own Yosys and OpenROAD sta
 
 ![Routed nerine_ccs: eight SRAMs between the reserved met4 bands, logic in the north band and the centre spine](runs/nerine_ccs_routed.png)
 
-**Not signed off at every target.** On the current flow the sign-off command passed every
-check in run r20 but `rebuilt`, which compared the views then committed (release 1.0's); r20's
-own views are committed now and wait for a whole run to confirm them. One DFM rule of the
-specification is missed. The missed rule puts clock nets above the leaf buffers on
-met3 and met4: 14 met1 and met2 segments over 2 um remain on 2 of the 1,698 trunk nets
-(release 1.0: 3,048 on 1,474). It stands in `signoff/pending` with its figure, cause and six
-attempts.
+**Not yet signed off: every target is met in run r22, a partial run, and the one whole run
+that would sign the block off at this flow is still to be made.** r22 is
+`SIGNOFF_ARGS=--record make -o ... signoff` at e9e8db7, whose flow is this commit's, on 8
+threads: the ECO, finish, hand-off views and sign-off on the routed database that the whole
+runs r20 and r21 both built byte for byte from empty build folders (`runs/r20_eco_trunks.rst`).
+The sign-off command gave SIGNOFF FAIL with 29 checks passed and one failed, `rebuilt`, because
+the views committed then were r20's; r22's views and record figures are committed now. The scan
+shift simulation, the four-state check, the floorplan check and all ten rows of the DFM table
+pass, the clock trunk row among them (0 met1 or met2 segments over 2 um on the 1,698 trunk
+nets; release 1.0: 3,048). `signoff/pending` keeps that row until a whole run confirms it.
 
-The figures below come from run r20: one `SIGNOFF_ARGS=--record make signoff` on 8 threads from
-an empty build folder in a clean clone of a71beb1, whose flow is this commit's
-(`runs/r20_eco_trunks.rst`). It gave SIGNOFF FAIL with 29 checks passed and one failed,
-`rebuilt`, because the LEF and Liberty views committed then were release 1.0's (frozen,
-levels, faults and record not applicable). r20's own views and record figures were committed
-after it (a4f9568); a whole run at a commit that holds them is still to be made. Of the own
-checks the scan shift simulation, the four-state check and the floorplan check pass, and the
-DFM table fails the clock trunk row.
+Run r20, one `SIGNOFF_ARGS=--record make signoff` from an empty build folder at a71beb1 (the
+flow before the last ECO change), gave the same verdict with 14 trunk segments left.
 
 Release 1.0 is commit e0124e5, tagged `v1.0`. Its release run r16, one `make signoff` from an
 empty build folder, gave SIGNOFF PASS with 31 checks passed, and `signoff run --release` on
@@ -39,23 +36,23 @@ The SRAM has only a typical view, so SRAM paths are estimates, and its power is 
 macro of the specification, so power and IR drop are estimates. Figures are from the sign-off
 command unless a script is named.
 
-| Target | Specification | Measured (run r20) | Met |
+| Target | Specification | Measured (run r22) | Met |
 |---|---|---|---|
 | Sample clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 375 ps | setup WNS +0.227 ns (`req_data[8]` to `req_ready`) | yes |
-| Fabric clock | 40 MHz, 750 ps | setup WNS +0.743 ns (`u_config.data_addr[3]` to `ahb_hrdata[12]`) | yes |
-| Hold | ff, 50 ps uncertainty | WNS +0.105 ns (`clk_fabric`), +0.049 ns (`clk_sample`), func and shift | yes |
+| Fabric clock | 40 MHz, 750 ps | setup WNS +0.746 ns (`u_config.data_addr[3]` to `ahb_hrdata[12]`) | yes |
+| Hold | ff, 50 ps uncertainty | WNS +0.097 ns (`clk_fabric`), +0.049 ns (`clk_sample`), func and shift | yes |
 | Scan shift | 20 MHz, eight chains | setup +7.08 ns at ss, hold as above; shift simulation through all 8 chains passes | yes |
-| Clock tree | clock pin slew 150 ps at tt; port registers within 0.5 ns (`clk_sample`) and 0.75 ns (`clk_fabric`) of the mean | clock pin slew 127.3 ps; port skew at ss / tt / ff 0.336 / 0.168 / 0.097 ns (`clk_sample`), 0.351 / 0.183 / 0.126 ns (`clk_fabric`) | yes |
+| Clock tree | clock pin slew 150 ps at tt; port registers within 0.5 ns (`clk_sample`) and 0.75 ns (`clk_fabric`) of the mean | clock pin slew 127.3 ps; port skew at ss / tt / ff 0.337 / 0.168 / 0.097 ns (`clk_sample`), 0.363 / 0.191 / 0.131 ns (`clk_fabric`) | yes |
 | Slew and capacitance | Liberty and 1.0 ns | 0 pins over 1.0 ns or over a capacitance limit at any corner | yes |
 | Antennas | none | 0 nets | yes |
 | Readback latency | at most 9 cycles | 8 cycles | yes |
 | Lane rate | 1,000 per mille | 1,000 | yes |
 | Capture rate | 250 frames per 1,000 cycles | 250 | yes |
-| Planned size | about 36,000 placed cells | 30,762 cells synthesized, 40,050 placed without taps and fill (1,876 of them diodes) | yes |
+| Planned size | about 36,000 placed cells | 30,762 cells synthesized, 40,055 placed without taps and fill | yes |
 | Outline | 2:1, long edge north, 45% | die 3,459.84 x 1,729.92 um, 45.70% | yes |
 | Reserved met4 bands | a quarter of the tracks | 25.05%, no block met4 shape inside (`flow/dfm_table.py`) | yes |
 | Signal routing met1 to met4, met5 power only |  | 0 um on met5 (`flow/dfm_table.py`) | yes |
-| Clock trunks on met3 and met4 | every net above the leaf buffers | 14 met1 and met2 segments over 2 um on 2 trunk nets (`flow/dfm_table.py`) | no |
+| Clock trunks on met3 and met4 | every net above the leaf buffers | 0 met1 and met2 segments over 2 um on 1,698 trunk nets (`flow/dfm_table.py`) | yes |
 | Padding | one site beside cells with 5 or more signal pins | 0 misses (`flow/dfm_table.py`) | yes |
 | Static IR drop | 3% per rail, 4 mW per SRAM | 0.071% on VGND, 0.064% on VPWR (estimate); power 123.4 mW (estimate) | yes |
 | DRC, LVS, routing | none | 0 DRC (SRAM inside not checked, density not checked), LVS clean, router checker clean | yes |
@@ -63,7 +60,7 @@ command unless a script is named.
 | Mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | yes |
 
 The DFM table with the script that applies each rule is `doc/dfm_table.rst`, written by
-`flow/dfm_table.py` from run r20 (`make dfm-table RUN=r20`). The integration notes hold what
+`flow/dfm_table.py` from run r22 (as `make dfm-table RUN=r22` writes it). The integration notes hold what
 the chip team needs to place four copies.
 
 ## What is closed and what is open
@@ -82,33 +79,25 @@ Closed:
   extracted routed database that runs in rounds until its own extraction shows no pin over a
   limit and routes only what each round changes, fill, extraction per corner, GDS, hand-off
   views (`make handoff`) and `make signoff`.
-- On r20: every check of the sign-off command but `rebuilt` (views of release 1.0 then), among
-  them slack in both modes at every corner, clocks (port skew and clock pin slew), electrical
-  (slew, capacitance, fanout), antennas, placement, macros, grid, routing, DRC, LVS, power, IR,
+- On r22: every check of the sign-off command but `rebuilt` (r20's views then), among them
+  slack in both modes at every corner, clocks (port skew and clock pin slew), electrical (slew,
+  capacitance, fanout), antennas, placement, macros, grid, routing, DRC, LVS, power, IR,
   parasitics, corners, sdc, constrained, exceptions, goals and lock; and the scan shift
-  simulation, the four-state check, the floorplan check and nine of the ten DFM rows. Release
-  1.0 (r16) passed all of them, `rebuilt` and `record` included.
+  simulation, the four-state check, the floorplan check and all ten DFM rows. Release 1.0
+  (r16) passed every check of the command, `rebuilt` and `record` included.
 - Clock trunks routed alone on met3 and met4 and held FIXED through the main route and the ECO
-  (`flow/route_trunks.py`, `flow/wire_type.tcl`): 14 segments over 2 um left of 3,048.
+  (`flow/route_trunks.py`, `flow/wire_type.tcl`), with a later ECO round routing again any trunk
+  that a round laid on met1 or met2: 0 segments over 2 um in r22 (release 1.0: 3,048).
 - Hand-off views read back by the tools an integrator uses; LEF and Liberty committed in
   `handoff/` and compared with the rebuilt ones by the sign-off command.
 - RTL freeze, with the outline, band grid and macro places of r06 fixed (`doc/plan.rst`).
 
 Open:
 
-- Clock trunks on met3 and met4 (DFM table): 14 met1 and met2 segments over 2 um on 2 of the
-  1,698 trunk nets in r20 (66.8 um beyond pin access), both trunks that the ECO's clock split
-  changed and whose own route on met3 and met4 ended in a marker, so that the ECO's route laid
-  them with the rest. Six attempts (`signoff/pending`): the stock tree (r06: 2,118 segments),
-  the tree designed from the floorplan with met3 and met4 as the global route's clock layers
-  (r09 to r16: 3,048), a detailed reroute of the trunks with met3 and met4 as the router's only
-  layers (stopped, `runs/r15_eco_rounds.rst`), the trunks routed first and alone (r17: 1,145,
-  and 8 register clock pins over 150 ps, `runs/r17_trunk_route.rst`), the trunks held FIXED
-  after that route (r19b: 200, `runs/r19_fixed_trunks.rst`), and the same with the ECO's trunk
-  route completed (r20: 14, `runs/r20_eco_trunks.rst`). A trial on branch `trunk-reroute`
-  routes again in a later ECO round a trunk left on met1 or met2 (36 to 17 on r20t's result),
-  not yet run whole.
-- A whole run at a commit that holds r20's views, which `rebuilt` and `record` compare.
+- One whole `make signoff` from an empty build folder at a commit that holds r22's views, for
+  SIGNOFF PASS with `rebuilt` and `record` and the DFM clock trunk row confirmed in one run.
+  Until then the row stays in `signoff/pending` with its six attempts (r06 2,118 segments, r09
+  to r16 3,048, a layer-range reroute stopped, r17 1,145, r19b 200, r20 14) and r22's 0.
 - Two mutants survive in the drawn set, and no port shows either. A missing reset on lane 0's
   first valid stage is cleared by the first clock edge inside any legal reset, because its
   input comes from registers held by that reset. A constant bit of lane 2's crossbar select
@@ -146,7 +135,8 @@ One `make signoff` took 157 minutes on 8 threads in r20, sharing the machine wit
 trial until its sign-off: 7 from synthesis to global route, 2 for the clock trunk route, 72 of
 detailed routing with its antenna round, 57 for the ECO (round 1 50, round 2 6, round 3 found
 nothing to repair), 2 for the finish and the hand-off views, and 18 for the sign-off command
-and the own checks. The make target exits with an error while the DFM table has a failing row.
+and the own checks. r22's ECO took 58 minutes (round 1 41, round 2 16, round 3 1), its sign-off
+command 10. The make target exits with an error while the DFM table has a failing row.
 Stages rerun when
 the content of their inputs changes. `build/` may be a link to a cache folder.
 

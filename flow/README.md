@@ -319,8 +319,10 @@ reads. `eco.sh` runs it in rounds, at most `ECO_ROUNDS` (4). Round 1 repairs `4_
 router lays some nets beside the new cells longer than they were. In r13, after one round, 25
 pins at ss were over the slew limit on such nets (`staging_weights[392]` went from 98 um to
 452 um). A later round that finds no pin over its slew or capacitance limit and no negative
-setup or hold slack on the extraction of its input changes nothing (exit code 4 of `eco.tcl`),
-and that input is the result. Each round runs as a sequence of sessions, with `N` its number and
+setup or hold slack on the extraction of its input repairs nothing (exit code 4 of `eco.tcl`,
+which writes that input without fill as the round's repaired database). It still routes again
+any trunk that a round before laid with met1 or met2 (below); with none, its input is the
+result. Each round runs as a sequence of sessions, with `N` its number and
 `IN` its input (`4_route` or `5_eco_<N-1>`):
 
 | Step | Script | Output in `build/flow/` |
@@ -386,7 +388,11 @@ of that pin is held back without its wire in the next try (in r19 the reset pin 
 `TRUNK_ECO_TRIES` (3). After the last such stop the round copies the repaired database and its
 route lays those trunks with the rest. A trunk that ends in a marker with a held wire (most often
 a short at its via stack) stays ROUTED, and the wire of each net in such a marker that is no trunk
-is taken off, so that the round's route lays that net again round the trunk.
+is taken off, so that the round's route lays that net again round the trunk. Where the round's
+route still had to move such a trunk onto met1 or met2 (2 trunks, 14 segments over 2 um after
+r20's ECO), the next round's trunk route takes its wire off and routes it alone again, with the
+nets in its way taken off once more; on r20's routed database that second pass left 0 segments
+(run r22t).
 
 A routed database keeps the router's pin access (a pattern index on each instance, access points
 on the masters and the block), and the ECO's new and resized cells have none. With FIXED nets in
