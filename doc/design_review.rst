@@ -124,8 +124,10 @@ specification, and the test or run that covers it. Bench runs are named by their
        taps), leaves of drive 8 and up with a slew limit at ss, and balancing again on
        global-route parasitics (Clock tree in the plan).
      - Runs r07 to r15 (``runs/r07_designed_clock_tree.rst``), the sign-off clocks check, which
-       passes from r10 on (r15: port registers within 0.364 ns of the ``clk_sample`` mean at
-       ss, clock pin slew 126.3 ps at tt)
+       passes from r10 on (r23: port registers within 0.337 ns of the ``clk_sample`` mean at
+       ss, clock pin slew 127.3 ps at tt), and the DFM clock trunk row, which passes from r22
+       on with the trunks routed first and held FIXED (r23: 0 segments;
+       ``runs/r20_eco_trunks.rst``, ``runs/r23_closure.rst``)
    * - DR14
      - The plan drove the SRAM inputs straight from the spine, 700 um or more away, and read
        ``dout1`` straight into the read registers. In r06, 592 pins were over the 1.0 ns slew

@@ -6,9 +6,9 @@ channel processor. The ports, registers and timing are specified in the interfac
 This page covers what the chip needs to place, connect, power and clock the block, and how
 software brings it up.
 
-Every measured figure on this page comes from run r22 (commit e9e8db7, a partial run: the ECO
-onward on the routed database of the whole runs r20 and r21), whose views are the ones committed
-under ``handoff/``, and stands in the table under `Measured figures`_. The other
+Every measured figure on this page comes from run r23 (one ``make signoff`` at commit 30deffa
+from an empty build folder, SIGNOFF PASS), whose views equal the ones committed under
+``handoff/``, and stands in the table under `Measured figures`_. The other
 sections refer to that table. Release 1.0 (commit e0124e5, run r16) had views of its own; the
 status of both is in the README.
 
@@ -244,7 +244,7 @@ inactive while ``scan_en`` is high.
 Measured figures
 ----------------
 
-From the sign-off run of r22 (``build/signoff/full/report.json``) unless noted. Clock latency
+From the sign-off run of r23 (``build/signoff/full/report.json``) unless noted. Clock latency
 and skew are in ``func`` mode.
 
 .. list-table::

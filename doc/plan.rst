@@ -308,18 +308,19 @@ only layers, and get their antenna diodes in that route. Their wires are then he
 that the main route and the ECO work round them (``flow/route_trunks.py``). A trunk that
 crosses a band runs across it on met3 and steps up or down on met4 outside it.
 
-In run r20 the sign-off command measured these figures on extracted parasitics:
+In run r23 (one ``make signoff`` at 30deffa from an empty build folder) the sign-off command
+measured these figures on extracted parasitics:
 
-* port registers within 0.336 ns of the ``clk_sample`` mean and 0.351 ns of the ``clk_fabric``
-  mean at ss (0.168 and 0.183 ns at tt, 0.097 and 0.126 ns at ff),
+* port registers within 0.337 ns of the ``clk_sample`` mean and 0.363 ns of the ``clk_fabric``
+  mean at ss (0.168 and 0.191 ns at tt, 0.097 and 0.131 ns at ff),
 * worst register clock pin slew of 127.3 ps at tt,
 * ``clk_sample`` latency at the port registers of 5.84 ns at ss,
 * clock skew, as the command reports it, of 0.94 ns at ss.
 
-The DFM table of r20 counts 14 met1 and met2 segments over 2 um on 2 of the 1,698 trunk nets
-(r15: 3,048 on 1,474), both of them trunks that the ECO changed and whose own route ended in a
-marker. A later ECO round now routes such trunks again alone, and r22 (the ECO onward on the
-same routed database) counts 0 (``doc/dfm_table.rst``).
+The DFM table of r23 counts 0 met1 and met2 segments over 2 um on the 1,698 trunk nets
+(``doc/dfm_table.rst``; release 1.0: 3,048 on 1,474). Before the later ECO round that routes
+again alone any trunk that a round laid on met1 or met2, r20 counted 14 on 2 trunk nets, both
+of them trunks that the ECO changed and whose own route ended in a marker.
 
 All buffers of the designed top stand outside the met4 bands, and any other cell on a
 trunk net is moved out of them, so that trunk nets can step vertically on met4 at either end.

@@ -11,19 +11,19 @@ is hardened flat as one level, `nerine_ccs`, with our own Yosys and OpenROAD sta
 
 ![Routed nerine_ccs: eight SRAMs between the reserved met4 bands, logic in the north band and the centre spine](runs/nerine_ccs_routed.png)
 
-**Not yet signed off: every target is met in run r22, a partial run, and the one whole run
-that would sign the block off at this flow is still to be made.** r22 is
-`SIGNOFF_ARGS=--record make -o ... signoff` at e9e8db7, whose flow is this commit's, on 8
-threads: the ECO, finish, hand-off views and sign-off on the routed database that the whole
-runs r20 and r21 both built byte for byte from empty build folders (`runs/r20_eco_trunks.rst`).
-The sign-off command gave SIGNOFF FAIL with 29 checks passed and one failed, `rebuilt`, because
-the views committed then were r20's; r22's views and record figures are committed now. The scan
-shift simulation, the four-state check, the floorplan check and all ten rows of the DFM table
-pass, the clock trunk row among them (0 met1 or met2 segments over 2 um on the 1,698 trunk
-nets; release 1.0: 3,048). `signoff/pending` keeps that row until a whole run confirms it.
+**Signed off: release 1.1.** Run r23, one `make signoff` on 8 threads from an empty build
+folder in a clean clone of 30deffa, gave SIGNOFF PASS with 31 checks passed (frozen, levels and
+faults not applicable: nothing is frozen or levelled and no fault is listed), `rebuilt`,
+`record` and `lock` among them. The scan shift simulation, the four-state check, the floorplan
+check and all ten rows of the DFM table pass, the clock trunk row among them (0 met1 or met2
+segments over 2 um on the 1,698 trunk nets; release 1.0: 3,048). `signoff/pending` is empty
+(`runs/r23_closure.rst`).
 
-Run r20, one `SIGNOFF_ARGS=--record make signoff` from an empty build folder at a71beb1 (the
-flow before the last ECO change), gave the same verdict with 14 trunk segments left.
+The RTL, constraints, flow and sign-off configuration of this commit are those of 30deffa;
+since then only documents, run records and the pending list have changed.
+`signoff run --release` on r23's build folder gave SIGNOFF PASS with 31 checks passed. Release
+1.1 is tagged `v1.1`. Its release run, one `make signoff` from an empty build folder at the
+tagged commit, joins the runs in `runs/runs.rst` once it has ended.
 
 Release 1.0 is commit e0124e5, tagged `v1.0`. Its release run r16, one `make signoff` from an
 empty build folder, gave SIGNOFF PASS with 31 checks passed, and `signoff run --release` on
@@ -36,7 +36,7 @@ The SRAM has only a typical view, so SRAM paths are estimates, and its power is 
 macro of the specification, so power and IR drop are estimates. Figures are from the sign-off
 command unless a script is named.
 
-| Target | Specification | Measured (run r22) | Met |
+| Target | Specification | Measured (run r23, commit 30deffa) | Met |
 |---|---|---|---|
 | Sample clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 375 ps | setup WNS +0.227 ns (`req_data[8]` to `req_ready`) | yes |
 | Fabric clock | 40 MHz, 750 ps | setup WNS +0.746 ns (`u_config.data_addr[3]` to `ahb_hrdata[12]`) | yes |
@@ -60,7 +60,7 @@ command unless a script is named.
 | Mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | yes |
 
 The DFM table with the script that applies each rule is `doc/dfm_table.rst`, written by
-`flow/dfm_table.py` from run r22 (as `make dfm-table RUN=r22` writes it). The integration notes hold what
+`flow/dfm_table.py` from run r23 (as `make dfm-table RUN=r23` writes it). The integration notes hold what
 the chip team needs to place four copies.
 
 ## What is closed and what is open
@@ -79,25 +79,23 @@ Closed:
   extracted routed database that runs in rounds until its own extraction shows no pin over a
   limit and routes only what each round changes, fill, extraction per corner, GDS, hand-off
   views (`make handoff`) and `make signoff`.
-- On r22: every check of the sign-off command but `rebuilt` (r20's views then), among them
-  slack in both modes at every corner, clocks (port skew and clock pin slew), electrical (slew,
-  capacitance, fanout), antennas, placement, macros, grid, routing, DRC, LVS, power, IR,
-  parasitics, corners, sdc, constrained, exceptions, goals and lock; and the scan shift
-  simulation, the four-state check, the floorplan check and all ten DFM rows. Release 1.0
-  (r16) passed every check of the command, `rebuilt` and `record` included.
+- On r23, one `make signoff` from an empty build folder: every check of the sign-off command,
+  among them slack in both modes at every corner, clocks (port skew and clock pin slew),
+  electrical (slew, capacitance, fanout), antennas, placement, macros, grid, routing, DRC, LVS,
+  power, IR, parasitics, corners, sdc, constrained, exceptions, rebuilt, goals, record and
+  lock; and the scan shift simulation, the four-state check, the floorplan check and all ten
+  DFM rows.
 - Clock trunks routed alone on met3 and met4 and held FIXED through the main route and the ECO
   (`flow/route_trunks.py`, `flow/wire_type.tcl`), with a later ECO round routing again any trunk
-  that a round laid on met1 or met2: 0 segments over 2 um in r22 (release 1.0: 3,048).
+  that a round laid on met1 or met2: 0 segments over 2 um in r23 (release 1.0: 3,048).
 - Hand-off views read back by the tools an integrator uses; LEF and Liberty committed in
   `handoff/` and compared with the rebuilt ones by the sign-off command.
 - RTL freeze, with the outline, band grid and macro places of r06 fixed (`doc/plan.rst`).
 
 Open:
 
-- One whole `make signoff` from an empty build folder at a commit that holds r22's views, for
-  SIGNOFF PASS with `rebuilt` and `record` and the DFM clock trunk row confirmed in one run.
-  Until then the row stays in `signoff/pending` with its six attempts (r06 2,118 segments, r09
-  to r16 3,048, a layer-range reroute stopped, r17 1,145, r19b 200, r20 14) and r22's 0.
+- The release run of 1.1 at the tagged commit (r23 was made at 30deffa, whose flow, RTL,
+  constraints and sign-off configuration are this commit's).
 - Two mutants survive in the drawn set, and no port shows either. A missing reset on lane 0's
   first valid stage is cleared by the first clock edge inside any legal reset, because its
   input comes from registers held by that reset. A constant bit of lane 2's crossbar select
@@ -114,7 +112,8 @@ The test command is `make test` (`tests/run_ci.sh`): model tests, the four-state
 the wire type check (`make check-wire-type`),
 `signoff run signoff/nerine_ccs.toml --only lock,design,bench,coverage,mutants`, synthesis,
 floorplan and global placement with the flow's CI checks (`make ci-flow`), and
-`signoff run --early` on the placed database. It takes about 12 minutes on 8 threads.
+`signoff run --early` on the placed database. It takes about 5 minutes on 8 threads (283 s for
+`.ci/run` from a clean clone with an empty HOME, at release 1.1).
 
 | Target | Result |
 |---|---|
@@ -131,12 +130,11 @@ floorplan and global placement with the flow's CI checks (`make ci-flow`), and
 | `make signoff` | everything to GDS and the hand-off views, then `signoff run signoff/nerine_ccs.toml` (both modes, all corners), the scan shift simulation, the four-state check, the DFM table and the floorplan check; summary in `build/signoff/summary.txt` |
 | `make cases` | rewrites `tests/cases/arith/` from the model and runs the model tests |
 
-One `make signoff` took 157 minutes on 8 threads in r20, sharing the machine with a 7-thread
-trial until its sign-off: 7 from synthesis to global route, 2 for the clock trunk route, 72 of
-detailed routing with its antenna round, 57 for the ECO (round 1 50, round 2 6, round 3 found
-nothing to repair), 2 for the finish and the hand-off views, and 18 for the sign-off command
-and the own checks. r22's ECO took 58 minutes (round 1 41, round 2 16, round 3 1), its sign-off
-command 10. The make target exits with an error while the DFM table has a failing row.
+One `make signoff` took 127.5 minutes on 8 threads in r23, alone on the machine: 7 from
+synthesis to global route, 1.5 for the clock trunk route, 55.7 of detailed routing with its
+antenna round, 51.3 for the ECO (round 1 35.3, round 2 15.3, round 3 found nothing to repair),
+1 for the finish and the hand-off views, and 11 for the sign-off command and the own checks.
+The make target exits with an error while the DFM table has a failing row.
 Stages rerun when
 the content of their inputs changes. `build/` may be a link to a cache folder.
 
