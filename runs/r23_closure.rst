@@ -1,5 +1,5 @@
-r23: one make signoff at 30deffa, SIGNOFF PASS with every own check
-=================================================================
+r23 and r24: one make signoff at 30deffa, SIGNOFF PASS with every own check, and release 1.1
+==============================================================================================
 
 r23 is one ``make signoff`` on 8 threads from an empty build folder, in a clean clone of
 30deffa (main) with the locked limits beside it, so that the lock check had something to
@@ -129,3 +129,38 @@ faults not applicable); no bar was refused and nothing was open. Its last line:
 .. code-block:: text
 
    SIGNOFF PASS nerine_ccs: 31 passed; not applicable: frozen, levels, faults
+
+r24: release run of 1.1
+-----------------------
+
+Release 1.1 is commit 61ef1cd, tagged ``v1.1``. Its README names the release and gives r23's
+figures; since 30deffa only documents, run records and the (now empty) pending list changed.
+r24 is the release run: one ``make signoff`` on 8 threads from an empty build folder, in a
+clean clone checked out at ``v1.1`` with the locked limits beside it, without ``--record``, the
+machine running nothing else after the first 5 minutes (the CI check of 61ef1cd, 272 s). Its
+output (``make.out``) was written into the root of the clone, hence "with local changes"; no
+tracked file differed.
+
+.. code-block:: text
+
+   nerine_ccs sign-off on build/flow/6_final, commit 61ef1cd with local changes, 2026-12-25 21:40 UTC
+
+   part       result      s  note
+   signoff    pass     556  SIGNOFF PASS nerine_ccs: 31 passed; not applicable: frozen, levels, faults
+   scan       pass      29  tests/scan/run.sh build/flow/6_final.odb build/flow/scan_chains.json
+   fourstate  pass       2  tests/fourstate/run.sh
+   dfm        pass       6  openroad -python -no_init -no_splash flow/dfm_table.py build/flow/6_final.odb ...
+   floorplan  pass      19  openroad -python -no_init -no_splash flow/check_floorplan.py ...
+
+   5 of 5 parts passed
+
+``3_cts.odb``, ``4_1_grt.odb``, ``4_2_trunks.odb``, ``4_route.odb``, ``5_eco.odb`` and
+``6_final.odb`` are byte for byte r23's, and the routed picture equals the committed one. Of the
+92 figures in the sign-off command's report only the RTL simulation time differs (1.454 s in
+r23, 1.516 s in r24), so every figure above holds for r24. The whole run took 126.5 minutes
+(synthesis to global route 6, trunk route 1.4, main route 55.7, ECO 51.3 in rounds of 35.2,
+15.5 and 0.7, finish and hand-off views 1, sign-off command and own checks 11.2).
+
+``signoff run signoff/nerine_ccs.toml --release -j 8 --out build/signoff/release`` on r24's
+build folder gave SIGNOFF PASS with 31 checks passed (frozen, levels and faults not
+applicable); no bar was refused and nothing was open.

@@ -297,6 +297,17 @@ detailed router's own count.
      - 0 (router checker), 0 DRC
      - 40,055
      - 45.70%
+   * - r24
+     - 61ef1cd (``v1.1``)
+     - GDS and sign-off (SIGNOFF PASS, 31 checks; DFM table 10 of 10), release run
+     - +0.227 (``req_data[8]`` to ``req_ready``)
+     - +0.746 (output to ``ahb_hrdata``)
+     - 0.000
+     - +0.049
+     - 0
+     - 0 (router checker), 0 DRC
+     - 40,055
+     - 45.70%
 
 The branch ``fixed-trunks`` was rebased onto main after r19b; the flow files of 6ddd6c4 and
 153f2ca are those of a0cade0 and b3b8d4c.
@@ -320,5 +331,5 @@ route, r19 and the ECO onward on its routed database, r19b, kept on a branch),
 ``r20_eco_trunks.rst`` (the ECO's trunk route completed: r20t on r19's routed database and the
 whole run r20, the stopped run r21, and the reroute of trunks left on met1 and met2 with
 r22t and r22), ``r23_closure.rst`` (one ``make signoff`` at 30deffa from an empty build
-folder: SIGNOFF PASS with every own check passing).
+folder: SIGNOFF PASS with every own check passing; and r24, the release run of 1.1).
 ``signoff.csv`` holds the main figures as written by the sign-off command's ``--record``.

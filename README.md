@@ -22,8 +22,10 @@ segments over 2 um on the 1,698 trunk nets; release 1.0: 3,048). `signoff/pendin
 The RTL, constraints, flow and sign-off configuration of this commit are those of 30deffa;
 since then only documents, run records and the pending list have changed.
 `signoff run --release` on r23's build folder gave SIGNOFF PASS with 31 checks passed. Release
-1.1 is tagged `v1.1`. Its release run, one `make signoff` from an empty build folder at the
-tagged commit, joins the runs in `runs/runs.rst` once it has ended.
+1.1 is commit 61ef1cd, tagged `v1.1`. Its release run r24, one `make signoff` from an empty
+build folder at the tagged commit, gave SIGNOFF PASS with 31 checks passed and every own check
+passing, every stage database byte for byte r23's, and `signoff run --release` on its build
+the same (`runs/r23_closure.rst`).
 
 Release 1.0 is commit e0124e5, tagged `v1.0`. Its release run r16, one `make signoff` from an
 empty build folder, gave SIGNOFF PASS with 31 checks passed, and `signoff run --release` on
@@ -94,8 +96,6 @@ Closed:
 
 Open:
 
-- The release run of 1.1 at the tagged commit (r23 was made at 30deffa, whose flow, RTL,
-  constraints and sign-off configuration are this commit's).
 - Two mutants survive in the drawn set, and no port shows either. A missing reset on lane 0's
   first valid stage is cleared by the first clock edge inside any legal reset, because its
   input comes from registers held by that reset. A constant bit of lane 2's crossbar select
