@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work, with only the requirements and the plan at
 hand. Each row below is a fault shown with a concrete case, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by their plusargs
-(``+test=NAME``).
+(``+test=NAME``). Rows DR15 to DR19 concern revision B, which rounds half to even at the
+quantizer and at the rescale.
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +140,67 @@ specification, and the test or run that covers it. Bench runs are named by their
      - Run r08 (``runs/r08_sram_pin_nets.rst``), the sign-off electrical check. The SRAM pins
        are off its list from r12 on, and the check passes from r15 on, after the ECO in
        rounds (``runs/r15_eco_rounds.rst``)
+   * - DR15
+     - Revision B written on a scale of 2^e, which the unit descriptions used before the stored
+       shift became e + 1 (DR10), is off by a factor of two. The case e = 0, R = 2, d = 5 reads
+       as 1.25 instead of 2.5, and every rescale tie case is then built one step of R too low,
+       where it is no tie.
+     - medium
+     - Revision B is stated on the stored shift e + 1, with s = R - (e + 1), and the plan's
+       unit rows carry no scale of their own.
+     - Model tests of the worked cases of both rounding points in revision B's patched
+       ``model/test_model.py``, and the rescale ties at s = 1 with e = 0 in the ``arith`` run of
+       the revision B bench
+   * - DR16
+     - A list of rescale ties with q even and odd, of both signs, at every s from 1 to 16
+       cannot be completed. d lies in -32,512..32,768, so at s = 15 only d = 16,384 (q even)
+       and -16,384 (q odd) are ties, and at s = 16 only d = 32,768 (q = 0). Five of the cases
+       cannot be built and their coverage bins never close.
+     - medium
+     - The reachable ties are listed in the interface specification, and d = 32,768 (every
+       mantissa -64, the channel's weights -128) is a required case.
+     - The ``arith`` run of the revision B bench over the patched vectors, which reach every
+       listed tie case. The patched ``model/gen_cases.py`` fails when a listed case is no
+       longer reached.
+   * - DR17
+     - The quantizer also rounds half up. Four coefficients of 125 give mantissas of 63 (62.5
+       exact) and four of -125 give -62, so every tie moves up. Carried to the sample, the
+       quantizer's share of the offset is the larger wherever the channel's weight sum exceeds
+       2^(e+1), and a change of the rescale alone leaves most of it in place.
+     - medium
+     - Revision B rounds half to even at both points.
+     - Quantizer ties in the ``arith`` run of the revision B bench (every e, q even and odd,
+       both signs, 63.5, 62.5 and -63.5), the model test of the mean rounding offset on random
+       frames under both rules, and ``equiv`` in revision B's sign-off run
+   * - DR18
+     - The ECO's repair rounds work at ss and ff. A rerouted register output that also carries
+       the scan link to the next flip-flop can need a hold buffer, and legalizing a new or
+       resized cell moves its neighbours. Neither is a removed cell listed in ``[frozen]`` nor
+       counted in goals set from the synthesized difference, so sign-off fails in the run that
+       needed the repair.
+     - medium
+     - Every start cell is fixed before legalization, and repair is limited to the new cells
+       and the changed nets. The goals hold an allowance for repair buffers, set before the
+       first run.
+     - ``frozen`` (cells_moved 0) and ``goals`` in revision B's sign-off run
+   * - DR19
+     - Flat synthesis shares cells whose inputs are equal. A term shared between lanes appears
+       in all four lanes' cones, so inserting each cone at its lane adds three extra copies,
+       and inserting it at one lane routes it across the north band.
+     - low
+     - The new logic takes its inputs only from the cones' registers. A shared term is built
+       once, placed between the lanes and counted once.
+     - The ECO's netlist difference report ``build/revb/flow/reports/revb_diff.rpt`` (cells
+       removed and added for the quantizer, each of the four lanes and any shared term), and
+       ``goals`` in revision B's sign-off run
 
 The same round checked these and found them to close: arithmetic widths (24-bit
 coefficients, 17-bit lane sum), same-word merging, one frame in four cycles, the SRAM's
 falling-edge read, the per-stage logic depth, port budgets, channel routing demand, IR drop
 with 4 mW per SRAM, pin counts on both edges and scan chain lengths.
+
+For revision B these were also worked through, and none fails: saturation after rounding (a
+tie at 8,191.5 gives 8,191 in both revisions, and the ties next to both limits at s = 1 with
+d = 16,381 and -16,383 differ between the revisions and stay in range), s <= 0, R = 0 and
+s >= 17, the stored word and the ports, the zero sample of an unwritten time index, the
+registers, scan and clock tree, padding, the met4 bands and the clock trunk layers.

@@ -9,7 +9,8 @@ On the readback side each of the ``LANES`` lanes takes one request per cycle for
 a time index and returns the reconstructed 14-bit sample a fixed number of cycles later.
 
 This document is what the testbench and the reference model (``model/ccs_model.py``) are built
-from. Everything at the ports and in the registers is defined here.
+from. Everything at the ports and in the registers is defined here. It covers release 1.1 and
+revision B, which differ only in how the datapath rounds (see `Rounding`_).
 
 Parameters and clocks
 ---------------------
@@ -185,23 +186,141 @@ Projection
 
 Quantizer
    The exponent e (0 to 15) is the smallest value for which every coefficient shifted right
-   arithmetically by e + 1 lies in -64..63. If there is none, e = 15. Each mantissa is
-   ``m[k] = sat((a[k] + 2^e) >>> (e + 1))``, which rounds half up at bit e + 1, and sat limits
-   it to -64..63. The stored shift is therefore e + 1, from 1 to 16.
+   arithmetically by e + 1 lies in -64..63. If there is none, e = 15. The stored shift is
+   therefore e + 1, from 1 to 16. Each mantissa is ``m[k] = sat(round(a[k], e + 1))``, where
+   round is the revision's rounding (see `Rounding`_) and sat limits the result to -64..63. In
+   release 1.1 this is ``m[k] = sat((a[k] + 2^e) >>> (e + 1))``, which rounds half up at
+   bit e + 1.
 
 Word layout
    e in bits 31:28, m[3] in 27:21, m[2] in 20:14, m[1] in 13:7, m[0] in 6:0 (two's complement).
 
 Reconstruction
-   For a word and channel c, ``d = sum over k of m[k] * W[k][c]`` (17-bit signed). The
-   sample is ``y = sat14((d * 2^(e+1) + 2^(R-1)) >>> R)`` for R > 0 and
-   ``y = sat14(d * 2^(e+1))`` for R = 0, where sat14 limits to -8,192..8,191. An unwritten
-   time index reads as the all-zero word, so its sample is 0.
+   For a word and channel c, ``d = sum over k of m[k] * W[k][c]`` (17-bit signed, -32,512 to
+   32,768). With s = R - (e + 1), the sample is ``y = sat14(round(d, s))`` for s >= 1 and
+   ``y = sat14(d * 2^-s)`` for s <= 0, where sat14 limits to -8,192..8,191. For s <= 0, which
+   includes R = 0, the value is exact and nothing is rounded. In release 1.1 this is
+   ``y = sat14((d * 2^(e+1) + 2^(R-1)) >>> R)`` for R > 0 and ``y = sat14(d * 2^(e+1))`` for
+   R = 0. An unwritten time index reads as the all-zero word, so its sample is 0.
 
 Worked example. Rows of W are the Walsh rows scaled to +/-127, with row 0 all +127, R = 18, and
 all channels at 2,047. Then a[0] = 4,159,504 and the other coefficients are 0. e = 15,
 m[0] = (4,159,504 + 32,768) >>> 16 = 63, and each channel reconstructs as
-(63 * 127 * 2^16 + 2^17) >>> 18 = 2,000.
+(63 * 127 * 2^16 + 2^17) >>> 18 = 2,000. Neither step meets a tie, so both revisions give
+these values.
+
+Rounding
+~~~~~~~~
+
+The datapath rounds at two points, the mantissas in the quantizer (n = e + 1) and the rescale
+in each lane (n = s, for s >= 1). Both round x / 2^n for n >= 1. With q = x >>> n (the floor)
+and r = x - q * 2^n, the result is q + u:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Revision
+     - Rule
+     - u
+   * - Release 1.1
+     - round half up
+     - 1 if r >= 2^(n-1), else 0, which equals ``(x + 2^(n-1)) >>> n``
+   * - Revision B
+     - round half to even (rne)
+     - 1 if r > 2^(n-1), or if r = 2^(n-1) and q is odd, else 0
+
+A tie is r = 2^(n-1), where the low n bits of x are 1 followed by zeros. The two rules differ
+only at a tie with q even, where release 1.1 gives q + 1 and revision B gives q. In both
+revisions the saturation to -64..63 or -8,192..8,191 is applied after rounding.
+
+Quantizer ties occur for every e from 0 to 15, with q even and odd and of both signs. A tie at
+63.5 rounds to 64 and saturates to 63 in both revisions. A tie at -64.5 cannot occur, because e
+would then be one larger.
+
+Rescale ties are limited by the range of d:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - s
+     - Ties that can occur
+   * - 1 to 14
+     - q even and odd, of both signs
+   * - 15
+     - d = 16,384 (q = 0) and d = -16,384 (q = -1) only
+   * - 16
+     - d = 32,768 (q = 0) only. It needs every mantissa at -64 and the channel's four weights
+       at -128 (all weights -128 and every sample 1 give it, at e = 4).
+   * - 17 to 30
+     - none
+   * - -16 to 0
+     - none, the value is exact (R = 0 included)
+
+.. list-table:: Rounding cases
+   :header-rows: 1
+
+   * - Point
+     - Case
+     - Exact value
+     - Release 1.1
+     - Revision B
+   * - Quantizer
+     - four coefficients of 125, e = 0
+     - 62.5
+     - 63
+     - 62
+   * - Quantizer
+     - four coefficients of -125, e = 0
+     - -62.5
+     - -62
+     - -62
+   * - Quantizer
+     - a coefficient of 127, e = 0
+     - 63.5
+     - 63 (64 saturated)
+     - 63 (64 saturated)
+   * - Quantizer
+     - a coefficient of -127, e = 0
+     - -63.5
+     - -63
+     - -64
+   * - Rescale
+     - d = 5, e = 0, R = 2 (s = 1)
+     - 2.5
+     - 3
+     - 2
+   * - Rescale
+     - d = -3, e = 0, R = 2
+     - -1.5
+     - -1
+     - -2
+   * - Rescale
+     - d = 3, e = 0, R = 2
+     - 1.5
+     - 2
+     - 2
+   * - Rescale
+     - d = 16,381, s = 1
+     - 8,190.5
+     - 8,191
+     - 8,190
+   * - Rescale
+     - d = -16,383, s = 1
+     - -8,191.5
+     - -8,191
+     - -8,192
+   * - Rescale
+     - d = 16,383, s = 1
+     - 8,191.5
+     - 8,191 (8,192 saturated)
+     - 8,191 (8,192 saturated)
+
+Revision B changes nothing else. The word layout, the choice of e, the ports and pin order, the
+register map, the flip-flops, the latency of 8 cycles, the capture and lane rates, the resets and
+scan are those of release 1.1. A stored word differs from release 1.1 only in a mantissa whose
+coefficient was a tie with q even.
 
 Capture and store
 -----------------

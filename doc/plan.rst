@@ -400,3 +400,65 @@ Test
 The block has full scan with eight chains. All flip-flops are scan flip-flops, and no chain
 crosses domains. The fabric domain is chain 0 and the sample domain is split into seven balanced
 chains. No chain ends on the first stage of a synchronizer. Clock gates take SCE from ``scan_en``.
+
+Revision B
+----------
+
+Revision B rounds half to even at the quantizer's mantissas and at each lane's rescale, where
+release 1.1 rounds half up (Arithmetic, Rounding in the interface specification). Round half
+up sends every tie the same way, which leaves a mean offset of one sign in every channel and
+lane, and the delay-and-sum downstream adds it coherently. Carried to the sample, the
+quantizer's share is the larger wherever the channel's weight sum exceeds 2^(e+1), so both
+points change.
+
+Release 1.1 stays frozen. Its RTL, scripts and make targets still rebuild its final database
+byte for byte, and revision B is a functional ECO on that database.
+
+Sources
+   The changes to the RTL, the reference model, the arithmetic vectors and the testbench are
+   patches in ``eco/``. Make runs ``eco/sources.sh``, which copies the sources to
+   ``build/revb/src``, applies the patches there, points the copy's design description at the
+   copy and writes the vectors again with the patched model. The tree itself is not patched.
+   The patched RTL is synthesized with release 1.1's synthesis script, and that netlist is the
+   reference for equivalence.
+
+Cones
+   Only combinational logic changes, in five cones:
+
+   * the quantizer's mantissa rounding, between the held coefficients and exponent and the
+     word register,
+   * the rescale of each of the four lanes, between the registers that hold the dot product
+     and the shift and the ``rec_data`` registers.
+
+   No register is added or removed, so the scan chains and the clock tree stay as they are.
+   The new logic takes its inputs only from those registers. A term that synthesis shares
+   between lanes is built once, placed between them and counted once.
+
+ECO script
+   The script starts from release 1.1's final database and works in this order:
+
+   * remove the old cones' cells,
+   * insert the new cones' cells from the resynthesized netlist in free sites beside their
+     registers, taking out fill and keeping the padding rule, with every start cell fixed
+     during legalization so that none moves,
+   * route only the nets whose connections changed, on top of the kept routing,
+   * repair on extracted parasitics in the ECO rounds of the frozen flow, limited to the new
+     cells and the changed nets,
+   * fill again, extract at each corner, and write the GDS and the hand-off views.
+
+   A rerouted register output that also carries a scan link can need a hold buffer in the
+   repair, and the goals below allow for repair buffers. The netlist difference (cells removed
+   and added for the quantizer, each lane and any shared term) is written to
+   ``build/revb/flow/reports/revb_diff.rpt``.
+
+Sign-off
+   Revision B has a sign-off configuration of its own, ``signoff/nerine_ccs_revb.toml``
+   (``nerine_ccs_revb``), with the same locked limits, modes and clocks as release 1.1. Its
+   ``[frozen]`` table starts from release 1.1's final database and keeps the ports, pins, pin
+   order, outline, clock tree and placement. The removed cells are listed as exceptions to the
+   placement, with the reason. Its goals bound the cells added (the new cones plus an
+   allowance for repair buffers), the cells removed, the cells moved (0) and the nets
+   rerouted. We set them from the netlist difference before the first run and do not move
+   them to fit a run. ``equiv`` compares the final netlist with the resynthesized patched RTL.
+
+``make signoff`` builds and signs off release 1.1 and then revision B from a clean checkout.
