@@ -9,9 +9,11 @@ cp -r rtl tb model "$out/"
 cp -r tests/cases/arith "$out/tests/cases/"
 
 # PATCHES
+# Patches apply without fuzz, since patch would otherwise take a hunk whose context no
+# longer matches the sources.
 for patch in eco/*.patch; do
   echo "applying $patch"
-  patch -p1 -s -d "$out" --no-backup-if-mismatch < "$patch"
+  patch -p1 -s -d "$out" --fuzz=0 --no-backup-if-mismatch < "$patch"
 done
 
 # DESIGN DESCRIPTION
