@@ -23,9 +23,10 @@ step() {
 
 # A signoff verdict other than PASS or PARTIAL fails the step.
 signoff_step() {
-    local out=$1
-    shift
-    signoff run signoff/nerine_ccs.toml "$@" --out "$out" | tee "$out.log"
+    local config=$1
+    local out=$2
+    shift 2
+    signoff run "$config" "$@" --out "$out" | tee "$out.log"
     grep -qE '^SIGNOFF (PASS|PARTIAL)' "$out.log"
 }
 
@@ -33,8 +34,15 @@ mkdir -p build/signoff
 step model python3 -m pytest -q -p no:cacheprovider model/test_model.py
 step fourstate tests/fourstate/run.sh
 step wire_type make check-wire-type
-step function signoff_step build/signoff/function --only lock,design,bench,coverage,mutants
+step function signoff_step signoff/nerine_ccs.toml build/signoff/function --only lock,design,bench,coverage,mutants
+
+# REVISION B
+step revb_sources eco/sources.sh
+step revb_model python3 -m pytest -q -p no:cacheprovider build/revb/src/model/test_model.py
+step revb_function signoff_step signoff/nerine_ccs_revb.toml build/signoff/revb_function \
+    --only lock,design,bench,coverage,mutants
+
 step flow make ci-flow
-step early signoff_step build/signoff/early --early build/flow/2_1_gpl.odb
+step early signoff_step signoff/nerine_ccs.toml build/signoff/early --early build/flow/2_1_gpl.odb
 
 echo "$passed passed, $failed failed"

@@ -110,10 +110,14 @@ Open:
 
 The test command is `make test` (`tests/run_ci.sh`): model tests, the four-state reset check,
 the wire type check (`make check-wire-type`),
-`signoff run signoff/nerine_ccs.toml --only lock,design,bench,coverage,mutants`, synthesis,
-floorplan and global placement with the flow's CI checks (`make ci-flow`), and
-`signoff run --early` on the placed database. It takes about 5 minutes on 8 threads (283 s for
-`.ci/run` from a clean clone with an empty HOME, at release 1.1).
+`signoff run signoff/nerine_ccs.toml --only lock,design,bench,coverage,mutants`, revision B's
+sources (`eco/sources.sh`), its patched model tests in `build/revb/src` and the same function
+checks on `signoff/nerine_ccs_revb.toml`, synthesis, floorplan and global placement with the
+flow's CI checks (`make ci-flow`), and `signoff run --early` on the placed database. It took
+283 s on 8 threads for `.ci/run` from a clean clone with an empty HOME at release 1.1, before
+the revision B steps. With them it took 1,113 s on 4 cores from an empty build folder, of which
+183 s went to release 1.1's function checks, 192 s to revision B's three steps and 643 s to
+`make ci-flow`.
 
 | Target | Result |
 |---|---|
