@@ -365,12 +365,88 @@ $(HANDOFF_READ)/netlist_pg.log: $(HANDOFF_DIR)/$(DESIGN)_pg.v $(STAMPS)/handoff.
 	LIBERTY=$(LIB_SLOW) NETLIST=$< PHYSICAL_CELLS="$(FILL_CELLS) $(TAP_CELL)" \
 	  $(STA) flow/handoff_read_timing.tcl 2>&1 | tee $@
 
+# REVISION B
+
+# An ECO on release 1.1's final database, which stays as it is: eco/*.patch
+# applied to a copy of the sources, the patched RTL synthesized, its cones put
+# in place of the old ones (flow/revb_eco.sh), then the frozen flow's finish
+# and hand-off in a folder of their own.
+REVB_DIR  := build/revb
+REVB_SRC  := $(REVB_DIR)/src
+REVB_FLOW := $(REVB_DIR)/flow
+REVB_SYNTH := $(REVB_DIR)/synth
+REVB_STAMPS := $(REVB_FLOW)/stamps
+REVB_SOURCES := $(sort $(wildcard eco/* rtl/* tb/* model/*.py tests/cases/arith/*))
+
+.PHONY: revb-sources revb-synth revb-eco revb
+
+# The rules below are left out of the sub-makes that synthesize and finish
+# revision B, whose own rules for the same files are the frozen flow's.
+ifneq ($(FLOW_DIR),$(REVB_FLOW))
+revb-sources: $(REVB_SRC)/design.json
+revb-synth: $(REVB_SYNTH)/$(DESIGN).v
+revb-eco: $(REVB_FLOW)/5_eco.odb
+
+$(REVB_STAMPS)/sources.sum: FORCE
+	$(call stamp,$(REVB_SOURCES) design.json,)
+
+$(REVB_SRC)/design.json: $(REVB_STAMPS)/sources.sum
+	eco/sources.sh $(REVB_SRC)
+
+$(REVB_SYNTH)/$(DESIGN).v: $(REVB_SRC)/design.json
+	$(MAKE) SYNTH_DIR=$(REVB_SYNTH) FLOW_DIR=$(REVB_FLOW) RTL_FILES="$(patsubst rtl/%,$(REVB_SRC)/rtl/%,$(RTL_FILES))" synth
+
+# The start is a copy of the frozen final database, with the frozen flow's
+# views and floorplan files beside it.
+$(REVB_FLOW)/5_start.odb: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(REVB_FLOW)
+	rm -rf $(REVB_FLOW)/views
+	cp -r $(VIEWS) $(FLOW_DIR)/macros.json $(FLOW_DIR)/outline.json $(FLOW_DIR)/scan_chains.json $(REVB_FLOW)/
+	cp $< $@
+
+REVB_ECO_SCRIPTS := flow/revb_eco.sh flow/revb_insert.py flow/netlist.py flow/revb_repair.tcl flow/eco_guides.py \
+  flow/eco_route.sh flow/eco_route.tcl flow/eco_wires.py flow/route_fences.tcl flow/finish_rcx.tcl \
+  flow/route_trunks.py flow/wire_type.tcl flow/dfm_table.py $(BACK_END_SCRIPTS)
+
+$(REVB_STAMPS)/eco.sum: FORCE
+	$(call stamp,$(REVB_ECO_SCRIPTS),$(ECO_SETTINGS))
+
+# A new ECO result takes the finish with it, because the finish below is run
+# with the ECO's outputs taken as they are (make -o).
+$(REVB_FLOW)/5_eco.odb: $(REVB_STAMPS)/eco.sum $(REVB_FLOW)/5_start.odb $(REVB_SYNTH)/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).v
+	rm -f $(REVB_FLOW)/6_final.*
+	FLOW_DIR=$(REVB_FLOW) REVB_OLD_NETLIST=$(SYNTH_DIR)/$(DESIGN).v REVB_NEW_NETLIST=$(REVB_SYNTH)/$(DESIGN).v \
+	  flow/revb_eco.sh 2>&1 | tee $(REVB_DIR)/5_eco.log
+	flow/eco_check.sh $(REVB_FLOW)/reports/5_eco.rpt > $(REVB_FLOW)/reports/5_eco_clean.rpt
+
+# The removed cells' names for the sign-off's [frozen] table, committed as
+# signoff/nerine_ccs_revb_removed.toml.
+.PHONY: revb-frozen
+revb-frozen: $(REVB_FLOW)/5_eco.odb
+	python3 flow/revb_frozen.py $(REVB_FLOW)/reports/revb_removed.txt signoff/nerine_ccs_revb_removed.toml
+
+revb: $(REVB_FLOW)/5_eco.odb
+	$(MAKE) FLOW_DIR=$(REVB_FLOW) HANDOFF_DIR=$(REVB_DIR)/handoff -o $(REVB_FLOW)/5_eco.odb \
+	  -o $(REVB_FLOW)/reports/5_eco_clean.rpt finish handoff
+endif
+
 # SIGN-OFF
 
 # The sign-off command, then the scan, four-state, DFM and floorplan checks
-# on the final database. Summary in build/signoff/summary.txt.
+# on each final database: release 1.1, then revision B. Summaries in
+# build/signoff/summary.txt and build/signoff/revb/summary.txt.
 signoff: finish handoff
-	tests/run_signoff.sh
+	status=0; \
+	tests/run_signoff.sh || status=1; \
+	$(MAKE) revb || status=1; \
+	SIGNOFF_CONFIG=signoff/nerine_ccs_revb.toml SIGNOFF_OUT=build/signoff/revb FLOW_DIR=$(REVB_FLOW) \
+	  HANDOFF_DIR=$(REVB_DIR)/handoff RTL_DIR=$(REVB_SRC)/rtl tests/run_signoff.sh || status=1; \
+	exit $$status
+
+.PHONY: signoff-revb
+signoff-revb: revb
+	SIGNOFF_CONFIG=signoff/nerine_ccs_revb.toml SIGNOFF_OUT=build/signoff/revb FLOW_DIR=$(REVB_FLOW) \
+	  HANDOFF_DIR=$(REVB_DIR)/handoff RTL_DIR=$(REVB_SRC)/rtl tests/run_signoff.sh
 
 # DFM table of the final database, committed as doc/dfm_table.rst. RUN names
 # the run in its header.

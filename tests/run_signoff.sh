@@ -2,8 +2,12 @@
 set -uo pipefail  # no -e: every part runs, and the summary decides
 cd "$(dirname "$0")/.."
 
+config=${SIGNOFF_CONFIG:-signoff/nerine_ccs.toml}
+name=$(basename "$config" .toml)
 flow=${FLOW_DIR:-build/flow}
-out=build/signoff
+handoff=${HANDOFF_DIR:-build/handoff}
+rtl=${RTL_DIR:-rtl}
+out=${SIGNOFF_OUT:-build/signoff}
 mkdir -p $out
 rows=()
 failed=0
@@ -32,7 +36,7 @@ part() {
 start=$SECONDS
 # SIGNOFF_ARGS passes more options, such as --record after a change that moves
 # the main figures (runs/signoff.csv).
-signoff run signoff/nerine_ccs.toml -D layout=$flow/6_final --out $out/full ${SIGNOFF_ARGS:-} 2>&1 | tee $out/full.log
+signoff run "$config" -D layout=$flow/6_final --out $out/full ${SIGNOFF_ARGS:-} 2>&1 | tee $out/full.log
 verdict=$(grep -E '^SIGNOFF [A-Z]+' $out/full.log | tail -1)
 if [[ $verdict == "SIGNOFF PASS"* ]]; then
     record signoff pass $((SECONDS - start)) "$verdict"
@@ -42,17 +46,17 @@ fi
 
 # OWN CHECKS
 part scan tests/scan/run.sh $flow/6_final.odb $flow/scan_chains.json
-part fourstate tests/fourstate/run.sh
+part fourstate tests/fourstate/run.sh --rtl $rtl
 part dfm openroad -python -no_init -no_splash flow/dfm_table.py $flow/6_final.odb \
     --out $out/dfm_table.rst --json $out/dfm_table.json
 part floorplan openroad -python -no_init -no_splash flow/check_floorplan.py --db $flow/6_final.odb \
-    --lef ${HANDOFF_DIR:-build/handoff}/nerine_ccs.lef
+    --lef $handoff/nerine_ccs.lef
 
 # SUMMARY
 commit=$(git rev-parse --short HEAD 2> /dev/null || echo unknown)
 [ -z "$(git status --porcelain 2> /dev/null)" ] || commit="$commit with local changes"
 {
-    echo "nerine_ccs sign-off on $flow/6_final, commit $commit, $(date -u '+%Y-%m-%d %H:%M UTC')"
+    echo "$name sign-off on $flow/6_final, commit $commit, $(date -u '+%Y-%m-%d %H:%M UTC')"
     echo
     printf '%-10s %-5s %6s  %s\n' part result s note
     printf '%s\n' "${rows[@]}"

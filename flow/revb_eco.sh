@@ -1,0 +1,112 @@
+#!/bin/bash
+set -euo pipefail
+flow=$(dirname "$0")
+reports=$FLOW_DIR/reports
+logs=$FLOW_DIR/logs
+mkdir -p "$reports" "$logs"
+rm -f "$FLOW_DIR/5_eco.odb" "$reports/5_eco.rpt" "$FLOW_DIR"/5_revb_[0-9]*
+summary=$reports/5_eco_rounds.txt
+: > "$summary"
+
+# ROUTE OF A ROUND
+# The nets that the round changed are routed on top of the kept wires, as in
+# the frozen flow's rounds: old guides back, trunk nets first on the clock
+# layers, then the detailed route in fresh sessions (flow/eco_route.sh).
+route_round() {
+  local input=$1 output=$2 status=3 try
+  openroad -python -no_init -no_splash "$flow/eco_guides.py" --before "$FLOW_DIR/$input.odb" \
+    --db "$FLOW_DIR/${output}_repair.odb" --touched "$reports/${output}_nets.txt" \
+    --report "$reports/${output}_guides.rpt"
+  : > "$reports/${output}_trunks_dropped.txt"
+  for try in $(seq 1 "$TRUNK_ECO_TRIES"); do
+    set +e
+    openroad -python -no_init -no_splash -threads "$THREADS" "$flow/route_trunks.py" \
+      "${output}_repair.odb" "${output}_trunks.odb" > "$logs/${output}_trunks_$try.log" 2>&1
+    status=$?
+    set -e
+    [ "$status" -eq 3 ] || break
+  done
+  if [ "$status" -eq 3 ]; then
+    cp "$FLOW_DIR/${output}_repair.odb" "$FLOW_DIR/${output}_trunks.odb"
+    echo "trunk route stopped on a pin without access point in $TRUNK_ECO_TRIES tries; trunk nets routed with the rest" \
+      > "$reports/${output}_trunks.rpt"
+  elif [ "$status" -ne 0 ]; then
+    echo "[ERROR FLW-0124] the trunk route of $output failed, see $logs/${output}_trunks_$try.log" >&2
+    exit "$status"
+  fi
+  ECO_IN=$input ECO_OUT=$output "$flow/eco_route.sh"
+}
+
+# INSERTION
+# Revision B's cones replace release 1.1's in the frozen final database, and
+# round 0 repairs them on global route estimates before the first route.
+start=$(date +%s)
+openroad -python -no_init -no_splash -threads "$THREADS" "$flow/revb_insert.py" --db "$FLOW_DIR/5_start.odb" \
+  --old "$REVB_OLD_NETLIST" --new "$REVB_NEW_NETLIST" --out "$FLOW_DIR/5_revb_0_insert.odb" \
+  --report "$reports/revb_diff.rpt" --removed "$reports/revb_removed.txt" --nets "$reports/5_revb_0_insert_nets.txt" \
+  --kept "$reports/revb_kept.txt" 2>&1 | tee "$logs/5_revb_0_insert.log"
+ECO_ROUND=0 ECO_IN=5_revb_0_insert ECO_OUT=5_revb_0 \
+  openroad -no_init -no_splash -threads "$THREADS" -exit -log "$logs/5_revb_0_repair.log" "$flow/revb_repair.tcl"
+sort -u "$reports/5_revb_0_insert_nets.txt" "$reports/5_revb_0_nets.txt" | sed '/^$/d' > "$reports/5_revb_0_nets.new"
+mv "$reports/5_revb_0_nets.new" "$reports/5_revb_0_nets.txt"
+{
+  echo "revision B's cones inserted into 5_start"
+  grep -E '^(cells removed in all|cells added|nets routed again|legalization distance)' "$reports/revb_diff.rpt"
+  cat "$reports/5_revb_0_repair.rpt"
+  echo "nets routed again, insertion and repair: $(wc -l < "$reports/5_revb_0_nets.txt")"
+} > "$reports/5_revb_0_repair.new"
+mv "$reports/5_revb_0_repair.new" "$reports/5_revb_0_repair.rpt"
+
+# TIMING AT GLOBAL ROUTE
+# The repaired cones are judged here, before any detailed route.
+for mode in func shift; do
+  sdc=$SDC_FILE
+  [ "$mode" = shift ] && sdc=$SHIFT_SDC_FILE
+  STAGE=5_revb_0_repair MODE=$mode SDC_FILE=$sdc PARASITICS=global_routing \
+    openroad -no_init -no_splash -threads "$THREADS" -exit -log "$logs/5_revb_0_timing_$mode.log" \
+    "$flow/finish_timing.tcl"
+done
+route_round 5_start 5_revb_0
+echo "round 0: cones inserted into 5_start, repaired and routed into 5_revb_0, $(( $(date +%s) - start )) s" >> "$summary"
+sed 's/^/  /' "$reports/5_revb_0.rpt" >> "$summary"
+input=5_revb_0
+
+# REPAIR ROUNDS
+# Repair on extracted parasitics, limited to revision B's cells and the nets
+# that changed (flow/revb_repair.tcl). A round with nothing to repair exits
+# with code 4, and its input is the result.
+for round in $(seq 1 "$ECO_ROUNDS"); do
+  output=5_revb_$round
+  start=$(date +%s)
+  for corner in ss ff; do
+    rules=$RCX_MAX
+    [ "$corner" = ff ] && rules=$RCX_MIN
+    RCX_STAGE=$input CORNER=$corner RCX_RULES=$rules SPEF=$FLOW_DIR/${input}_$corner.spef \
+      openroad -no_init -no_splash -threads "$THREADS" -exit -log "$logs/${output}_rcx_$corner.log" "$flow/finish_rcx.tcl"
+  done
+  set +e
+  ECO_ROUND=$round ECO_IN=$input ECO_OUT=$output \
+    openroad -no_init -no_splash -threads "$THREADS" -exit -log "$logs/${output}_repair.log" "$flow/revb_repair.tcl"
+  status=$?
+  set -e
+  if [ "$status" -eq 4 ]; then
+    echo "round $round: $input has nothing to repair, $(( $(date +%s) - start )) s" >> "$summary"
+    sed 's/^/  /' "$reports/${output}_repair.rpt" >> "$summary"
+    rm -f "$FLOW_DIR/${output}_repair.odb"
+    break
+  fi
+  [ "$status" -eq 0 ] || exit "$status"
+  route_round "$input" "$output"
+  echo "round $round: $input repaired and routed into $output, $(( $(date +%s) - start )) s" >> "$summary"
+  sed 's/^/  /' "$reports/$output.rpt" >> "$summary"
+  input=$output
+done
+
+# OUTPUTS
+cp "$FLOW_DIR/$input.odb" "$FLOW_DIR/5_eco.odb"
+{
+  echo "ECO result: $input"
+  grep -E '^(detailed route violations|antenna nets): ' "$reports/$input.rpt"
+  cat "$summary"
+} > "$reports/5_eco.rpt"
+cat "$reports/5_eco.rpt"
