@@ -39,7 +39,7 @@ route_round() {
 
 # INSERTION
 # Revision B's cones replace release 1.1's in the frozen final database, and
-# round 0 repairs them on global route estimates before the first route.
+# round 0 repairs them on placement estimates before the first route.
 start=$(date +%s)
 openroad -python -no_init -no_splash -threads "$THREADS" "$flow/revb_insert.py" --db "$FLOW_DIR/5_start.odb" \
   --old "$REVB_OLD_NETLIST" --new "$REVB_NEW_NETLIST" --out "$FLOW_DIR/5_revb_0_insert.odb" \
@@ -51,7 +51,7 @@ sort -u "$reports/5_revb_0_insert_nets.txt" "$reports/5_revb_0_nets.txt" | sed '
 mv "$reports/5_revb_0_nets.new" "$reports/5_revb_0_nets.txt"
 {
   echo "revision B's cones inserted into 5_start"
-  grep -E '^(cells removed in all|cells added|nets routed again|legalization distance)' "$reports/revb_diff.rpt"
+  grep -E '^(cells removed in all|cells added|nets routed again|distance from the seed)' "$reports/revb_diff.rpt"
   cat "$reports/5_revb_0_repair.rpt"
   echo "nets routed again, insertion and repair: $(wc -l < "$reports/5_revb_0_nets.txt")"
 } > "$reports/5_revb_0_repair.new"

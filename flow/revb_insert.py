@@ -404,6 +404,6 @@ with open(args.kept, "w") as handle:
 with open(args.report, "a") as handle:
     handle.write(f"\nnets routed again: {len(rerouted)} ({len(boundary)} of them register or port nets at the cones' inputs)\n")
     moved.sort()
-    handle.write(f"legalization distance from the seed (um): median {moved[len(moved) // 2]:.1f}, "
+    handle.write(f"distance from the seed after global placement and legalization (um): median {moved[len(moved) // 2]:.1f}, "
                  f"95th percentile {moved[int(len(moved) * 0.95)]:.1f}, largest {moved[-1]:.1f}\n")
 print(open(args.report).read().split("revision B's cone cells by master")[0])

@@ -11,9 +11,10 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # Round 0 repairs the inserted cones before any detailed route, on placement
-# estimates, and is judged at global route. In a trial its repair_design on
-# global route estimates stopped on GRT-0183 (heap underflow) on a new cone
-# net. Later rounds read each corner's extraction of their input.
+# estimates, and flow/revb_eco.sh then reports its timing at global route.
+# In a trial, repair_design on global route estimates stopped on GRT-0183
+# (heap underflow) on a new cone net. Later rounds read each corner's
+# extraction of their input.
 foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -212,11 +213,6 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental -allow_congestion
 puts "revb: [llength $rerouted] nets to route again"
-if {$::env(ECO_ROUND) == 0} {
-  estimate_parasitics -global_routing
-  set after [worst_slacks]
-  puts [format "revb: after repair (global route estimates) setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$after]
-}
 
 # The flags are cleared, so the database carries no dont_touch into the finish.
 foreach inst $frozen_cells {
@@ -233,8 +229,7 @@ close $handle
 set handle [open $reports/${eco_out}_repair.rpt w]
 puts $handle [format "before repair, $parasitics $eco_in: setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$before]
 puts $handle "pins over the slew limit: $slew_pins, over the capacitance limit: $cap_pins"
-set estimates [expr {$::env(ECO_ROUND) == 0 ? "global route" : "placement"}]
-puts $handle [format "after repair, $estimates estimates: setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$after]
+puts $handle [format "after repair, placement estimates: setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$after]
 puts $handle "nets over the slew limit after repair_design, buffered beside their driver: $detour_buffers"
 puts $handle "start cells resized by the repair and restored: $restored"
 dict for {name driver} $detour_nets {
