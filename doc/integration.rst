@@ -241,6 +241,20 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the
 written by the flow to ``build/flow/reports/scan_chains.rpt``. The SRAM chip selects are held
 inactive while ``scan_en`` is high.
 
+Revision B
+----------
+
+Revision B rounds half to even at the quantizer and at each lane's rescale, where release 1.1
+rounds half up (Rounding in the interface specification). Its ports, pin order, registers,
+latency, rates, resets and scan chains are release 1.1's, so nothing changes for software or
+for the channel processor except the value of a sample whose rounding met a tie.
+
+It is built as an ECO on release 1.1's final database (``make revb``, see the plan's section
+Revision B), and its views are written to ``build/revb/handoff/`` by the same make rules. The
+abstract must equal release 1.1's committed ``handoff/nerine_ccs.lef`` (its sign-off
+configuration checks that), so a chip floorplanned with release 1.1 takes revision B without
+a change. Its Liberty views, SPEF, netlists and GDS are its own.
+
 Measured figures
 ----------------
 

@@ -435,15 +435,27 @@ Cones
    between lanes is built once, placed between them and counted once.
 
 ECO script
-   The script starts from release 1.1's final database and works in this order:
+   ``make revb`` runs ``flow/revb_eco.sh`` on a copy of release 1.1's final database and then
+   the frozen flow's finish and hand-off in ``build/revb``. The script works in this order:
 
-   * remove the old cones' cells,
-   * insert the new cones' cells from the resynthesized netlist in free sites beside their
-     registers, taking out fill and keeping the padding rule, with every start cell fixed
-     during legalization so that none moves,
-   * route only the nets whose connections changed, on top of the kept routing,
-   * repair on extracted parasitics in the ECO rounds of the frozen flow, limited to the new
-     cells and the changed nets,
+   * find each cone in both netlists and in the database, from the D pins of its endpoint
+     registers back to register outputs, and remove the old cones' cells with their repair
+     buffers and the antenna diodes on their nets (``flow/revb_insert.py``),
+   * insert the new cones' cells from the resynthesized netlist, taking out fill. Each new
+     cell is seeded at the mean of the registers and cells it connects to, then a global
+     placement with every start cell locked spreads the new cells over the free sites, and
+     they are legalized with the padding rule while every start cell stays locked. Without
+     the global placement the new cells stayed packed around their registers and global
+     route overflowed there,
+   * repair the new cells and changed nets on placement estimates (round 0), with every
+     unchanged net and every start cell off the changed nets set dont_touch. A start cell on a
+     changed net (a cone register, or another load of a register output that feeds a cone)
+     cannot be dont_touch, because repair_design stops where a buffer must go before a
+     dont_touch load, so any new size of such a cell is taken back,
+   * report timing at global route in both modes, then route only the nets whose
+     connections changed, on top of the kept routing, with the frozen flow's route scripts,
+   * repair on extracted parasitics in rounds, as the frozen flow does, limited in the same
+     way (``flow/revb_repair.tcl``),
    * fill again, extract at each corner, and write the GDS and the hand-off views.
 
    A rerouted register output that also carries a scan link can need a hold buffer in the

@@ -11,26 +11,27 @@ is hardened flat as one level, `nerine_ccs`, with our own Yosys and OpenROAD sta
 
 ![Routed nerine_ccs: eight SRAMs between the reserved met4 bands, logic in the north band and the centre spine](runs/nerine_ccs_routed.png)
 
-**Signed off: release 1.1.** Run r23, one `make signoff` on 8 threads from an empty build
-folder in a clean clone of 30deffa, gave SIGNOFF PASS with 31 checks passed (frozen, levels and
-faults not applicable: nothing is frozen or levelled and no fault is listed), `rebuilt`,
-`record` and `lock` among them. The scan shift simulation, the four-state check, the floorplan
-check and all ten rows of the DFM table pass, the clock trunk row among them (0 met1 or met2
-segments over 2 um on the 1,698 trunk nets; release 1.0: 3,048). `signoff/pending` is empty
-(`runs/r23_closure.rst`).
+**Signed off: release 1.1. Not signed off yet: revision B (release 1.2).**
 
-The RTL, constraints, flow and sign-off configuration of this commit are those of 30deffa;
-since then only documents, run records and the pending list have changed.
-`signoff run --release` on r23's build folder gave SIGNOFF PASS with 31 checks passed. Release
-1.1 is commit 61ef1cd, tagged `v1.1`. Its release run r24, one `make signoff` from an empty
-build folder at the tagged commit, gave SIGNOFF PASS with 31 checks passed and every own check
-passing, every stage database byte for byte r23's, and `signoff run --release` on its build
-the same (`runs/r23_closure.rst`).
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.0 | e0124e5 | r16, one `make signoff` from an empty build folder | SIGNOFF PASS, 31 checks passed; DFM clock trunk row failing at 3,048 segments (`runs/r16_release.rst`) |
+| 1.1 | 61ef1cd | r23 at 30deffa, and the release run r24 at 61ef1cd, each one `make signoff` from an empty build folder | SIGNOFF PASS, 31 checks passed, every own check passing; r24's stage databases byte for byte r23's (`runs/r23_closure.rst`) |
+| 1.2 (revision B) | none yet | none yet | not run: the ECO stage is written and was tried on an early database only (`runs/r25_revb.rst`) |
 
-Release 1.0 is commit e0124e5, tagged `v1.0`. Its release run r16, one `make signoff` from an
-empty build folder, gave SIGNOFF PASS with 31 checks passed, and `signoff run --release` on
-its build the same, with the DFM clock trunk row failing at 3,048 segments
-(`runs/r16_release.rst`). Runs are listed in `runs/runs.rst`.
+Release 1.1's sign-off passed with `frozen`, `levels` and `faults` not applicable (nothing
+frozen or levelled, no fault listed), and `rebuilt`, `record` and `lock` among the passed
+checks. The scan shift simulation, the four-state check, the floorplan check and all ten rows
+of the DFM table pass, the clock trunk row among them (0 met1 or met2 segments over 2 um on the
+1,698 trunk nets). `signoff run --release` on the build folders of r23 and r24 gave SIGNOFF
+PASS.
+
+Revision B rounds half to even at the quantizer and at each lane's rescale (Rounding in
+`doc/interface.rst`). It is an ECO on release 1.1's final database, whose RTL, scripts and
+make targets stay as they are: its RTL, model, vector and testbench changes are patches in
+`eco/`, applied to a copy under `build/revb/src`, and `make revb` runs the ECO stage and the
+frozen flow's finish and hand-off in `build/revb` (plan, Revision B). Its sign-off
+configuration is `signoff/nerine_ccs_revb.toml`. Runs are listed in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -131,7 +132,10 @@ the revision B steps. With them it took 1,113 s on 4 cores from an empty build f
 | `make eco` | `build/flow/5_eco.odb`: the routed database repaired on its extracted parasitics in up to four rounds, with only the changed nets routed again each round, and the ECO check |
 | `make finish` | `build/flow/6_final.odb`, `.def`, `.gds`, SPEF per corner, timing on the SPEF |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists and SDC in `build/handoff/`, each read back by KLayout, OpenROAD or OpenSTA; `make handoff-update` copies the LEF and Liberty views to `handoff/` |
-| `make signoff` | everything to GDS and the hand-off views, then `signoff run signoff/nerine_ccs.toml` (both modes, all corners), the scan shift simulation, the four-state check, the DFM table and the floorplan check; summary in `build/signoff/summary.txt` |
+| `make signoff` | everything to GDS and the hand-off views, then `signoff run signoff/nerine_ccs.toml` (both modes, all corners), the scan shift simulation, the four-state check, the DFM table and the floorplan check (summary in `build/signoff/summary.txt`); then `make revb` and the same for revision B (`build/signoff/revb/summary.txt`) |
+| `make revb` | revision B: `eco/sources.sh` (patched copy in `build/revb/src`), synthesis of the patched RTL, the ECO on a copy of `build/flow/6_final.odb` (`flow/revb_eco.sh`), then finish and hand-off views in `build/revb/flow` and `build/revb/handoff` |
+| `make revb-frozen` | rewrites `signoff/nerine_ccs_revb_removed.toml`, the removed cells that revision B's `[frozen]` table excepts, from the ECO's report |
+| `make signoff-revb` | revision B's sign-off and own checks alone, on `build/revb` |
 | `make cases` | rewrites `tests/cases/arith/` from the model and runs the model tests |
 
 One `make signoff` took 127.5 minutes on 8 threads in r23, alone on the machine: 7 from
