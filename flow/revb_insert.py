@@ -258,6 +258,25 @@ for name in removed_names:
         if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND"):
             touched.add(iterm.getNet().getName())
     odb.dbInst_destroy(inst)
+
+# DIODE NAMES
+# repair_antennas names a new diode ANTENNA_<count of diodes + 1>, and crashes
+# (SIGSEGV in RepairAntennas::setDiodeLoc) when that name exists. With 71 of
+# ANTENNA_1 to ANTENNA_1837 removed it took ANTENNA_1767, an existing one, so
+# the kept diodes above the count are renamed into the gaps. Diodes are
+# physical cells, which the frozen comparison leaves out.
+diode_names = {}
+for inst in block.getInsts():
+    match = re.match(r"^ANTENNA_(\d+)$", inst.getName())
+    if match and inst.getMaster().getName() == DIODE:
+        diode_names[int(match.group(1))] = inst
+count = len(diode_names)
+gaps = sorted(set(range(1, count + 1)) - set(diode_names))
+high = sorted(index for index in diode_names if index > count)
+for gap, index in zip(gaps, high):
+    diode_names[index].rename(f"ANTENNA_{gap}")
+renamed_diodes = len(high)
+
 for name in db_endpoints:
     iterm = insts[name].findITerm("D")
     if iterm.getNet() is not None:
@@ -402,7 +421,8 @@ with open(args.kept, "w") as handle:
     handle.writelines(f"cell {name}\n" for name in kept_cells)
     handle.writelines(f"net {name}\n" for name in kept_nets)
 with open(args.report, "a") as handle:
-    handle.write(f"\nnets routed again: {len(rerouted)} ({len(boundary)} of them register or port nets at the cones' inputs)\n")
+    handle.write(f"\nkept antenna diodes renamed into the gaps of ANTENNA_1 to ANTENNA_{count}: {renamed_diodes}\n")
+    handle.write(f"nets routed again: {len(rerouted)} ({len(boundary)} of them register or port nets at the cones' inputs)\n")
     moved.sort()
     handle.write(f"distance from the seed after global placement and legalization (um): median {moved[len(moved) // 2]:.1f}, "
                  f"95th percentile {moved[int(len(moved) * 0.95)]:.1f}, largest {moved[-1]:.1f}\n")

@@ -308,6 +308,39 @@ detailed router's own count.
      - 0 (router checker), 0 DRC
      - 40,055
      - 45.70%
+   * - r25
+     - b2fb135
+     - ECO round 1 of release 1.1 when recorded (rebuilt on a new machine, running)
+     - +0.712 (global route estimates, ``4_route``)
+     - +1.916
+     - 0.000
+     - -0.045 (before the ECO)
+     - 0
+     - 156 markers after the main route
+     - 39,925
+     - 45.69%
+   * - r26a
+     - 4f4f305
+     - revision B inserted and repaired on a copy of r25's ``4_2_trunks.odb`` (trial)
+     - +0.414 (global route estimates, before repair)
+     - +1.084
+     - 0.000
+     - +0.004
+     - 0 (GRT-0115 with the seeded placement)
+     - not routed
+     - 39,861
+     - trial
+   * - r26b
+     - 930e873
+     - revision B's ECO stage on a copy of r25's ``4_route.odb`` (trial), stopped in round 0's antenna repair
+     - -7.416 (global route estimates, after round 0)
+     - +1.092
+     - -106.205
+     - +0.004
+     - congested (GRT-0115)
+     - 1 marker after round 0's route, then SIGSEGV in its antenna repair
+     - 40,266 (after round 0)
+     - trial
 
 The branch ``fixed-trunks`` was rebased onto main after r19b; the flow files of 6ddd6c4 and
 153f2ca are those of a0cade0 and b3b8d4c.
@@ -331,5 +364,7 @@ route, r19 and the ECO onward on its routed database, r19b, kept on a branch),
 ``r20_eco_trunks.rst`` (the ECO's trunk route completed: r20t on r19's routed database and the
 whole run r20, the stopped run r21, and the reroute of trunks left on met1 and met2 with
 r22t and r22), ``r23_closure.rst`` (one ``make signoff`` at 30deffa from an empty build
-folder: SIGNOFF PASS with every own check passing; and r24, the release run of 1.1).
+folder: SIGNOFF PASS with every own check passing; and r24, the release run of 1.1),
+``r25_revb.rst`` (release 1.1 rebuilt on a new machine as r25, and revision B's ECO stage
+tried on its databases as r26a and r26b).
 ``signoff.csv`` holds the main figures as written by the sign-off command's ``--record``.

@@ -97,6 +97,19 @@ Closed:
 
 Open:
 
+- Revision B (release 1.2) is not signed off and has no final database. Its ECO stage has run
+  only as trials on copies of r25's early databases (`runs/r25_revb.rst`). On the routed
+  `4_route.odb` its setup at global route after round 0 was -7.416 ns at ss in `func` (37
+  `rec_data` endpoints behind new gates on detoured nets), so the judgement at global route
+  (setup at or above 0 ns before the first route) is not met yet. That trial's route stopped
+  in the antenna repair on a diode name that the insertion left in use; the insertion now
+  renames the kept diodes, and the antenna repair then ran on the inserted database. No repair round on extracted parasitics has run.
+- `signoff/nerine_ccs_revb_removed.toml`, the removed cells of revision B's `[frozen]` table,
+  was written from the trial on `4_route.odb`, and must be written again by `make revb-frozen`
+  from the ECO on the frozen final database.
+- Release 1.1 was being built again on a new machine (r25, at b2fb135) and had not ended. r23's
+  databases are gone, so byte identity with r23 can only be judged by the `rebuilt` and
+  `record` checks; r25's stage hashes are recorded for later runs.
 - Two mutants survive in the drawn set, and no port shows either. A missing reset on lane 0's
   first valid stage is cleared by the first clock edge inside any legal reset, because its
   input comes from registers held by that reset. A constant bit of lane 2's crossbar select
@@ -118,7 +131,8 @@ flow's CI checks (`make ci-flow`), and `signoff run --early` on the placed datab
 283 s on 8 threads for `.ci/run` from a clean clone with an empty HOME at release 1.1, before
 the revision B steps. With them it took 1,113 s on 4 cores from an empty build folder, of which
 183 s went to release 1.1's function checks, 192 s to revision B's three steps and 643 s to
-`make ci-flow`.
+`make ci-flow`; `.ci/run` from a clean clone at ae88587 took 939 s on 8 threads, with a flow
+run beside it.
 
 | Target | Result |
 |---|---|
