@@ -126,6 +126,20 @@ detoured nets (``revb_30904``, a nand3_1, drives 0.19 pF at 4.41 ns from
 because it repairs on placement estimates. Setup on global route estimates therefore misses the
 judgement of the plan (at or above 0 ns at ss before the first route) on this start.
 
+A global route of round 0's result alone (``global_route -congestion_iterations 100``, as the
+route stage runs it) shows why r26a did not see this: on a routed database only the nets
+without wire are routed globally (14,978 of 2,400,981 track resources, 162,501 um), around
+the kept wires. It ended with congestion::
+
+   Total          2400981         14978            0.62%             3 /  2 / 17
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+and every overflowing tile lies in one spot north of lane 2, x 1,939 to 1,967 um and y 1,394
+to 1,428 um, below the ``rec_data`` pins, where up to eight new cone nets cross a tile that
+the kept wires leave with a capacity of 1 to 7. The global placement spreads the new cells by
+cell density only, and the kept wires are not part of it. Spreading them by routing demand as
+well in that spot, or reserving its free sites, is the next change to judge at global route.
+
 The detailed route of round 0 (``flow/eco_route.tcl``, frozen) routed the 2,945 changed nets
 in 55 minutes, its markers falling from 5,406 after the first iteration to 1 after the thirtieth
 (``5406 3181 2871 1555 999 595 474 340 223 215 74 46 ... 7 1 1 1``). Its antenna round then

@@ -100,8 +100,9 @@ Open:
 - Revision B (release 1.2) is not signed off and has no final database. Its ECO stage has run
   only as trials on copies of r25's early databases (`runs/r25_revb.rst`). On the routed
   `4_route.odb` its setup at global route after round 0 was -7.416 ns at ss in `func` (37
-  `rec_data` endpoints behind new gates on detoured nets), so the judgement at global route
-  (setup at or above 0 ns before the first route) is not met yet. That trial's route stopped
+  `rec_data` endpoints behind new gates on nets detoured round one congested spot among the
+  kept wires, north of lane 2), so the judgement at global route (setup at or above 0 ns
+  before the first route) is not met yet. That trial's route stopped
   in the antenna repair on a diode name that the insertion left in use; the insertion now
   renames the kept diodes, and the antenna repair then ran on the inserted database. No repair round on extracted parasitics has run.
 - `signoff/nerine_ccs_revb_removed.toml`, the removed cells of revision B's `[frozen]` table,
