@@ -120,6 +120,12 @@ Open:
 - The two settle cycles at the end of LOAD cannot be shown to matter in zero-delay simulation,
   because ENABLE and the grant cross with equal synchronizer depth there.
 - The DRC deck treats the SRAM as a black box and did not check density.
+- Revision B's reachable ties are counted in bins by the patched vector generator and checked
+  in the arithmetic run, not by covergroups (the bench has none). Six faults in the new
+  rounding cones (ties down, ties up, a sticky bit short, at each rounding point) each failed
+  the arithmetic run, but they were run by hand and are not kept as `[[fault]]` entries. With
+  the mutant draw's seed 2, two control-logic mutants survive on both revisions and got no new
+  test.
 
 ## Running
 
