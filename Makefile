@@ -397,19 +397,22 @@ $(REVB_SYNTH)/$(DESIGN).v: $(REVB_SRC)/design.json
 	$(MAKE) SYNTH_DIR=$(REVB_SYNTH) FLOW_DIR=$(REVB_FLOW) RTL_FILES="$(patsubst rtl/%,$(REVB_SRC)/rtl/%,$(RTL_FILES))" synth
 
 # The start is a copy of the frozen final database, with the frozen flow's
-# views and floorplan files beside it.
+# views, floorplan files and extraction beside it.
 $(REVB_FLOW)/5_start.odb: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(REVB_FLOW)
 	rm -rf $(REVB_FLOW)/views
 	cp -r $(VIEWS) $(FLOW_DIR)/macros.json $(FLOW_DIR)/outline.json $(FLOW_DIR)/scan_chains.json $(REVB_FLOW)/
+	cp $(SPEF_SS) $(REVB_FLOW)/5_start_ss.spef
+	cp $(SPEF_FF) $(REVB_FLOW)/5_start_ff.spef
 	cp $< $@
 
-REVB_ECO_SCRIPTS := flow/revb_eco.sh flow/revb_insert.py flow/netlist.py flow/revb_repair.tcl flow/eco_guides.py \
+REVB_ECO_SCRIPTS := flow/revb_eco.sh flow/revb_insert.py flow/netlist.py flow/revb_repair.tcl flow/revb_estimate.tcl \
+  flow/revb_spef.py flow/eco_guides.py \
   flow/eco_route.sh flow/eco_route.tcl flow/eco_wires.py flow/route_fences.tcl flow/finish_rcx.tcl \
   flow/route_trunks.py flow/wire_type.tcl flow/dfm_table.py $(BACK_END_SCRIPTS)
 
 $(REVB_STAMPS)/eco.sum: FORCE
-	$(call stamp,$(REVB_ECO_SCRIPTS),$(ECO_SETTINGS))
+	$(call stamp,$(REVB_ECO_SCRIPTS),$(ECO_SETTINGS) REVB_CONGESTION_ROUNDS)
 
 # A new ECO result takes the finish with it, because the finish below is run
 # with the ECO's outputs taken as they are (make -o).
@@ -433,12 +436,18 @@ endif
 # SIGN-OFF
 
 # The sign-off command, then the scan, four-state, DFM and floorplan checks
-# on each final database: release 1.1, then revision B. Summaries in
-# build/signoff/summary.txt and build/signoff/revb/summary.txt.
+# on each final database: release 1.1, then revision B. Release 1.1's
+# sign-off runs beside revision B's ECO, which reads release 1.1's final
+# database and writes only under build/revb; its output is in
+# build/signoff/release.log. Summaries in build/signoff/summary.txt and
+# build/signoff/revb/summary.txt.
 signoff: finish handoff
+	@mkdir -p build/signoff
 	status=0; \
-	tests/run_signoff.sh || status=1; \
+	tests/run_signoff.sh > build/signoff/release.log 2>&1 & release=$$!; \
 	$(MAKE) revb || status=1; \
+	wait $$release || status=1; \
+	cat build/signoff/release.log; \
 	SIGNOFF_CONFIG=signoff/nerine_ccs_revb.toml SIGNOFF_OUT=build/signoff/revb FLOW_DIR=$(REVB_FLOW) \
 	  HANDOFF_DIR=$(REVB_DIR)/handoff RTL_DIR=$(REVB_SRC)/rtl tests/run_signoff.sh || status=1; \
 	exit $$status

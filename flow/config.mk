@@ -141,6 +141,10 @@ export ECO_ROUNDS := 4
 # ECO: buffer put beside the driver of a net that repair_design leaves over
 # the slew limit (a routed detour that its Steiner estimate does not see)
 export ECO_DETOUR_BUFFER := sky130_fd_sc_hd__buf_8
+# Revision B's ECO: global routes of the inserted cones at most, each after
+# the first with placement blockages over the tiles that overflowed before
+# (flow/revb_insert.py)
+export REVB_CONGESTION_ROUNDS := 4
 export FILL_CELLS    := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 # FINISH AND HAND-OFF

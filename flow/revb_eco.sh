@@ -44,7 +44,7 @@ start=$(date +%s)
 openroad -python -no_init -no_splash -threads "$THREADS" "$flow/revb_insert.py" --db "$FLOW_DIR/5_start.odb" \
   --old "$REVB_OLD_NETLIST" --new "$REVB_NEW_NETLIST" --out "$FLOW_DIR/5_revb_0_insert.odb" \
   --report "$reports/revb_diff.rpt" --removed "$reports/revb_removed.txt" --nets "$reports/5_revb_0_insert_nets.txt" \
-  --kept "$reports/revb_kept.txt" 2>&1 | tee "$logs/5_revb_0_insert.log"
+  --kept "$reports/revb_kept.txt" --renamed "$reports/revb_diodes_renamed.txt" 2>&1 | tee "$logs/5_revb_0_insert.log"
 ECO_ROUND=0 ECO_IN=5_revb_0_insert ECO_OUT=5_revb_0 \
   openroad -no_init -no_splash -threads "$THREADS" -exit -log "$logs/5_revb_0_repair.log" "$flow/revb_repair.tcl"
 sort -u "$reports/5_revb_0_insert_nets.txt" "$reports/5_revb_0_nets.txt" | sed '/^$/d' > "$reports/5_revb_0_nets.new"
@@ -58,14 +58,45 @@ mv "$reports/5_revb_0_nets.new" "$reports/5_revb_0_nets.txt"
 mv "$reports/5_revb_0_repair.new" "$reports/5_revb_0_repair.rpt"
 
 # TIMING AT GLOBAL ROUTE
-# The repaired cones are judged here, before any detailed route.
+# The repaired cones are judged here, before any detailed route: the nets
+# routed again on their global route estimate, every kept net on the start's
+# extraction (flow/revb_spef.py says why).
+STAGE=5_revb_0_repair SPEF_OUT=$FLOW_DIR/5_revb_0_repair_estimate \
+  openroad -no_init -no_splash -threads "$THREADS" -exit -log "$logs/5_revb_0_estimate.log" "$flow/revb_estimate.tcl"
+for corner in ss ff; do
+  python3 "$flow/revb_spef.py" --start "$FLOW_DIR/5_start_$corner.spef" \
+    --estimate "$FLOW_DIR/5_revb_0_repair_estimate_$corner.spef" --changed "$reports/5_revb_0_nets.txt" \
+    --renamed "$reports/revb_diodes_renamed.txt" --out "$FLOW_DIR/5_revb_0_repair_$corner.spef" \
+    | tee -a "$reports/5_revb_0_repair.rpt"
+done
 for mode in func shift; do
   sdc=$SDC_FILE
   [ "$mode" = shift ] && sdc=$SHIFT_SDC_FILE
-  STAGE=5_revb_0_repair MODE=$mode SDC_FILE=$sdc PARASITICS=global_routing \
+  STAGE=5_revb_0_repair MODE=$mode SDC_FILE=$sdc PARASITICS=spef \
+    SPEF_SS=$FLOW_DIR/5_revb_0_repair_ss.spef SPEF_FF=$FLOW_DIR/5_revb_0_repair_ff.spef \
     openroad -no_init -no_splash -threads "$THREADS" -exit -log "$logs/5_revb_0_timing_$mode.log" \
     "$flow/finish_timing.tcl"
+  {
+    echo "changed nets on global route estimates, kept nets extracted, mode $mode, worst slack per group and corner:"
+    grep -E '^(clk_sample|clk_fabric|asynchronous|path delay) +(ss|ff) +(setup|hold) ' \
+      "$reports/5_revb_0_repair_${mode}_timing.rpt" | sed 's/^/  /'
+  } >> "$reports/5_revb_0_repair.rpt"
 done
+# The judgement before the first detailed route: no failing endpoint in any
+# group, corner or mode. A miss stops the stage here, since the route takes
+# the better part of an hour.
+misses=$(awk '$0 ~ /^(clk_sample|clk_fabric|asynchronous|path delay) +(ss|ff) +(setup|hold) / && $(NF-1) > 0' \
+  "$reports/5_revb_0_repair_func_timing.rpt" "$reports/5_revb_0_repair_shift_timing.rpt" | wc -l)
+groups=$(grep -cE '^(clk_sample|clk_fabric|asynchronous|path delay) +(ss|ff) +(setup|hold) ' \
+  "$reports/5_revb_0_repair_func_timing.rpt" "$reports/5_revb_0_repair_shift_timing.rpt" | awk -F: '{n += $2} END {print n}')
+if [ "$groups" -ne 28 ]; then
+  echo "[ERROR FLW-0132] read $groups of the 28 group, corner and check rows in 5_revb_0_repair's timing reports" >&2
+  exit 1
+fi
+if [ "$misses" -ne 0 ]; then
+  echo "[ERROR FLW-0133] round 0 has failing endpoints in $misses group, corner and check rows at global route; see $reports/5_revb_0_repair.rpt" >&2
+  exit 1
+fi
 route_round 5_start 5_revb_0
 echo "round 0: cones inserted into 5_start, repaired and routed into 5_revb_0, $(( $(date +%s) - start )) s" >> "$summary"
 sed 's/^/  /' "$reports/5_revb_0.rpt" >> "$summary"

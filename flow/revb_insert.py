@@ -29,6 +29,7 @@ parser.add_argument("--report", required=True, help="netlist difference per cone
 parser.add_argument("--removed", required=True, help="names of the removed logic cells")
 parser.add_argument("--nets", required=True, help="nets to route again")
 parser.add_argument("--kept", required=True, help="start cells and unchanged nets, which the repair must not touch")
+parser.add_argument("--renamed", required=True, help="kept antenna diodes renamed into gaps, old and new name a line")
 args = parser.parse_args()
 
 flow = os.path.dirname(os.path.abspath(__file__))
@@ -273,8 +274,10 @@ for inst in block.getInsts():
 count = len(diode_names)
 gaps = sorted(set(range(1, count + 1)) - set(diode_names))
 high = sorted(index for index in diode_names if index > count)
+renames = []
 for gap, index in zip(gaps, high):
     diode_names[index].rename(f"ANTENNA_{gap}")
+    renames.append(f"ANTENNA_{index} ANTENNA_{gap}\n")
 renamed_diodes = len(high)
 
 for name in db_endpoints:
@@ -393,8 +396,6 @@ tcl(f"global_placement -skip_initial_place -skip_io -density {os.environ['PLACE_
 tcl("detailed_placement")
 for inst in locked:
     inst.setPlacementStatus("PLACED")
-moved = [(abs(centre(inst)[0] - position[name][0]) + abs(centre(inst)[1] - position[name][1])) / block.getDbUnitsPerMicron()
-         for name, inst in added.items()]
 tcl("check_placement")
 
 # WIRES
@@ -405,12 +406,92 @@ for name in rerouted:
     net = block.findNet(name)
     if net is not None and net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
+
+
+# CONGESTION
+# The global placement spreads the new cells by cell density only, and the
+# kept wires are not part of it. In a trial on release 1.1's first ECO round
+# it put 67 new cells (220 signal pins) on free sites among the rec_data
+# registers of lanes 2 and 3, where release 1.1 had no cone cell and the
+# kept wires leave 2 to 5 tracks a tile, and the global route overflowed in
+# 13 tiles there (16 in all). Each further round puts a placement blockage
+# over the tiles that overflow, widened by a tile on each side, legalizes
+# the new cells out of it (start cells locked) and routes again, until no
+# tile overflows or a round takes nothing away (trial: 15 overflow in 12
+# tiles, then 8 in 4, where the new nets cross to the registers' D pins and
+# no new cell is left). The blockages are removed before the database is
+# written.
+def overflow_tiles(path):
+    tiles = []
+    overflow = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.search(r"overflow:(\d+)", line)
+            if match:
+                overflow = int(match.group(1))
+                continue
+            match = re.match(r"\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+            if match:
+                if overflow is None:
+                    fail(f"{path}: a bbox without its overflow")
+                tiles.append((tuple(float(value) for value in match.groups()), overflow))
+                overflow = None
+    return tiles
+
+
+# The incremental route writes no congestion report, so each round ends
+# with a global route of every net without wire, around the kept wires, as
+# the route stage would see it; the nets of the cells that a round moves
+# have no wire.
+dbu = block.getDbUnitsPerMicron()
+congestion_rounds = int(os.environ["REVB_CONGESTION_ROUNDS"])
+blockages = []
+congestion = []
 tcl("global_route -end_incremental -allow_congestion")
+for attempt in range(1, congestion_rounds + 1):
+    if attempt > 1:
+        for (x0, y0, x1, y1), _ in tiles:
+            width, height = x1 - x0, y1 - y0
+            blockages.append(odb.dbBlockage_create(block, int((x0 - width) * dbu), int((y0 - height) * dbu),
+                                                   int((x1 + width) * dbu), int((y1 + height) * dbu)))
+        for inst in locked:
+            inst.setPlacementStatus("LOCKED")
+        tcl("detailed_placement")
+        for inst in locked:
+            inst.setPlacementStatus("PLACED")
+    path = os.path.join(os.path.dirname(args.report), f"5_revb_0_insert_congestion_{attempt}.rpt")
+    if os.path.exists(path):
+        os.remove(path)
+    tcl(f"global_route -allow_congestion -congestion_iterations 100 -congestion_report_file {path}")
+    # The report is written only where tiles overflow. In a trial the
+    # router's own flag read not congested while its report listed 4 tiles,
+    # so the report decides, and the flag only tells a missing report from
+    # a clean route.
+    if os.path.exists(path):
+        tiles = overflow_tiles(path)
+    elif design.getGlobalRouter().isCongested():
+        fail(f"global route {attempt} is congested and wrote no {path}")
+    else:
+        tiles = []
+    overflow = sum(value for _, value in tiles)
+    congestion.append((attempt, len(tiles), overflow, len(blockages)))
+    if not tiles:
+        break
+    # A round that took no overflow away moved no cell out of it.
+    if attempt > 1 and overflow >= congestion[-2][2]:
+        break
+for blockage in blockages:
+    odb.dbBlockage.destroy(blockage)
+tcl("check_placement")
+moved = [(abs(centre(inst)[0] - position[name][0]) + abs(centre(inst)[1] - position[name][1])) / dbu
+         for name, inst in added.items()]
 design.writeDb(args.out)
 
 # OUTPUTS
 # Antenna diodes are physical cells, which the frozen comparison leaves out,
 # so only the logic cells are listed.
+with open(args.renamed, "w") as handle:
+    handle.writelines(renames)
 with open(args.removed, "w") as handle:
     handle.write("\n".join(sorted(removed)) + "\n")
 with open(args.nets, "w") as handle:
@@ -422,6 +503,9 @@ with open(args.kept, "w") as handle:
     handle.writelines(f"net {name}\n" for name in kept_nets)
 with open(args.report, "a") as handle:
     handle.write(f"\nkept antenna diodes renamed into the gaps of ANTENNA_1 to ANTENNA_{count}: {renamed_diodes}\n")
+    for attempt, tile_count, overflow, blockage_count in congestion:
+        handle.write(f"global route {attempt}: {tile_count} tiles over capacity, overflow {overflow}, "
+                     f"after {blockage_count} placement blockages over earlier overflow\n")
     handle.write(f"nets routed again: {len(rerouted)} ({len(boundary)} of them register or port nets at the cones' inputs)\n")
     moved.sort()
     handle.write(f"distance from the seed after global placement and legalization (um): median {moved[len(moved) // 2]:.1f}, "

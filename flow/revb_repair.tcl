@@ -10,17 +10,21 @@ set reports $::env(FLOW_DIR)/reports
 set block [ord::get_db_block]
 
 # PARASITICS
-# Round 0 repairs the inserted cones before any detailed route, on placement
-# estimates, and flow/revb_eco.sh then reports its timing at global route.
-# In a trial, repair_design on global route estimates stopped on GRT-0183
-# (heap underflow) on a new cone net. Later rounds read each corner's
-# extraction of their input.
+# Round 0 repairs the inserted cones before any detailed route, on the global
+# route that the insertion left, and flow/revb_eco.sh then reports its timing
+# at global route. On placement estimates it could not see the nets that the
+# global route lays around the kept wires: in a trial on a routed start it
+# left -7.416 ns at global route (a nand3_1 driving 0.19 pF of detoured wire
+# at 4.41 ns). The resizer keeps its own incremental global route while it
+# repairs on these estimates; with a second one opened around it,
+# repair_design stopped on GRT-0183 (heap underflow). Later rounds read each
+# corner's extraction of their input.
 foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+set parasitics_flag [expr {$::env(ECO_ROUND) == 0 ? "-global_routing" : "-placement"}]
 if {$::env(ECO_ROUND) == 0} {
-  global_route -start_incremental
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
 } else {
   read_spef -corner ss $::env(FLOW_DIR)/${eco_in}_ss.spef
   read_spef -corner ff $::env(FLOW_DIR)/${eco_in}_ff.spef
@@ -34,7 +38,7 @@ proc worst_slacks {} {
   return $slacks
 }
 set before [worst_slacks]
-set parasitics [expr {$::env(ECO_ROUND) == 0 ? "placement estimates" : "extracted"}]
+set parasitics [expr {$::env(ECO_ROUND) == 0 ? "global route estimates" : "extracted"}]
 puts [format "revb: before repair ($parasitics) setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$before]
 set slew_pins [sta::max_slew_violation_count]
 set cap_pins [sta::max_capacitance_violation_count]
@@ -167,7 +171,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
+estimate_parasitics $parasitics_flag
 repair_design -max_wire_length $::env(REPAIR_MAX_WIRE)
 
 # START CELL SIZES
@@ -182,7 +186,11 @@ dict for {name master} $start_masters {
 }
 
 # LEGALIZATION
-# Start cells are locked, so only revision B's cells move.
+# Start cells are locked, so only revision B's cells move. In round 0 the
+# incremental global route opens here and routes what legalization moves.
+if {$::env(ECO_ROUND) == 0} {
+  global_route -start_incremental
+}
 set locked {}
 foreach inst $start_cells {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -194,8 +202,10 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
-set after [worst_slacks]
-puts [format "revb: after repair (placement estimates) setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$after]
+if {$::env(ECO_ROUND) > 0} {
+  set after [worst_slacks]
+  puts [format "revb: after repair (placement estimates) setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$after]
+}
 
 # STALE WIRES
 set rerouted {}
@@ -213,6 +223,10 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental -allow_congestion
 puts "revb: [llength $rerouted] nets to route again"
+# Round 0's result is timed at global route in a session of its own by
+# flow/revb_eco.sh. In this session, after the repair, the same estimate read
+# a hold WNS 45 ps lower in a trial than a fresh session did on the written
+# database, so no figure is taken from here.
 
 # The flags are cleared, so the database carries no dont_touch into the finish.
 foreach inst $frozen_cells {
@@ -229,7 +243,11 @@ close $handle
 set handle [open $reports/${eco_out}_repair.rpt w]
 puts $handle [format "before repair, $parasitics $eco_in: setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$before]
 puts $handle "pins over the slew limit: $slew_pins, over the capacitance limit: $cap_pins"
-puts $handle [format "after repair, placement estimates: setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$after]
+if {$::env(ECO_ROUND) > 0} {
+  puts $handle [format "after repair, placement estimates: setup %.3f ns, hold %.3f ns, hold with scan free %.3f ns" {*}$after]
+} else {
+  puts $handle "after repair: timed at global route in a session of its own, ${eco_out}_repair_func_timing.rpt and ${eco_out}_repair_shift_timing.rpt"
+}
 puts $handle "nets over the slew limit after repair_design, buffered beside their driver: $detour_buffers"
 puts $handle "start cells resized by the repair and restored: $restored"
 dict for {name driver} $detour_nets {
