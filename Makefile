@@ -440,7 +440,9 @@ endif
 # sign-off runs beside revision B's ECO, which reads release 1.1's final
 # database and writes only under build/revb; its output is in
 # build/signoff/release.log. Summaries in build/signoff/summary.txt and
-# build/signoff/revb/summary.txt.
+# build/signoff/revb/summary.txt. SIGNOFF_ARGS passes options to both
+# sign-off runs, REVB_SIGNOFF_ARGS (when set) to revision B's alone, such as
+# --record for its first run.
 signoff: finish handoff
 	@mkdir -p build/signoff
 	status=0; \
@@ -448,6 +450,7 @@ signoff: finish handoff
 	$(MAKE) revb || status=1; \
 	wait $$release || status=1; \
 	cat build/signoff/release.log; \
+	SIGNOFF_ARGS="$${REVB_SIGNOFF_ARGS-$${SIGNOFF_ARGS:-}}" \
 	SIGNOFF_CONFIG=signoff/nerine_ccs_revb.toml SIGNOFF_OUT=build/signoff/revb FLOW_DIR=$(REVB_FLOW) \
 	  HANDOFF_DIR=$(REVB_DIR)/handoff RTL_DIR=$(REVB_SRC)/rtl tests/run_signoff.sh || status=1; \
 	exit $$status
