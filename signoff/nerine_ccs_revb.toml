@@ -41,12 +41,19 @@ max = 3000
 figure = "cells_moved"
 max = 0
 
-# Rerouted: the nets whose connections the insertion changes (about 2,930,
-# the cones' own nets and 196 register and port nets at their inputs), and
-# a tenth more for the repair rounds' buffers.
+# Rerouted: the figure counts each removed net, each new net and each kept
+# net whose wire differs. From the netlist difference: the 2,318 nets that
+# the removed cells drive, at most 3,000 new nets (one for each added cell,
+# as above) and the 196 register and port nets at the cones' inputs, which
+# lose their wire. To that an allowance of 1,000 kept nets that the router
+# lays again around the new wires: a third of the 2,932 nets that it routes
+# (release 1.1's first ECO round moved 667 beside 220 nets routed again).
+# The first setting, 3,250, counted only the nets whose connections change;
+# a run of frozen and goals alone on a trial's round 0 (5,924) showed what
+# the figure counts, before revision B's first sign-off run.
 [[goal]]
 figure = "nets_rerouted"
-max = 3250
+max = 6500
 
 # HAND-OFF VIEWS
 # Revision B changes no port, pin or blockage, so its abstract is release
