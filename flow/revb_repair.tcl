@@ -108,6 +108,17 @@ foreach inst $start_cells {
 puts "revb: [llength $frozen_cells] start cells and [llength $frozen_nets] nets dont_touch,\
   [dict size $start_masters] start cells on changed nets free"
 
+# START REGISTER SIZES
+# A start register keeps its master, since a larger one would overlap its
+# neighbours. With the larger flip-flops free, repair_design sized up the
+# lane registers that drive the new cones, their old sizes were taken back,
+# and in r27 three of their nets stayed over the 1.0 ns slew limit at ss
+# (1.02 to 1.10 ns) through every round. With every flip-flop and latch
+# master dont_use during the repair, it buffers those nets instead (on r27's
+# round 1 database: 5 buffers in 7 nets, no start cell resized).
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__df* */sky130_fd_sc_hd__edf*
+  */sky130_fd_sc_hd__sedf* */sky130_fd_sc_hd__dl* */sky130_fd_sc_hd__sdl*}]
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
