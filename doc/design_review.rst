@@ -171,7 +171,8 @@ quantizer and at the rescale.
      - Revision B rounds half to even at both points.
      - Quantizer ties in the ``arith`` run of the revision B bench (every e, q even and odd,
        both signs, 63.5, 62.5 and -63.5), the model test of the mean rounding offset on random
-       frames under both rules, and ``equiv`` in revision B's sign-off run
+       frames under both rules, and ``equiv`` in revision B's sign-off run (passed with
+       ``--only`` on r27's round 2 database; the whole run has not ended)
    * - DR18
      - The ECO's repair rounds work at ss and ff. A rerouted register output that also carries
        the scan link to the next flip-flop can need a hold buffer, and legalizing a new or
@@ -182,7 +183,9 @@ quantizer and at the rescale.
      - Every start cell is fixed before legalization, and repair is limited to the new cells
        and the changed nets. The goals hold an allowance for repair buffers, set before the
        first run.
-     - ``frozen`` (cells_moved 0) and ``goals`` in revision B's sign-off run
+     - ``frozen`` (cells_moved 0) and ``goals`` in revision B's sign-off run. Run so far only
+       with ``--only`` on r27's round 2 database, where ``frozen`` passed with cells moved 0
+       and resized 0 (``runs/r25_revb.rst``); the whole run has not ended
    * - DR19
      - Flat synthesis shares cells whose inputs are equal. A term shared between lanes appears
        in all four lanes' cones, so inserting each cone at its lane adds three extra copies,
@@ -191,8 +194,8 @@ quantizer and at the rescale.
      - The new logic takes its inputs only from the cones' registers. A shared term is built
        once, placed between the lanes and counted once.
      - The ECO's netlist difference report ``build/revb/flow/reports/revb_diff.rpt`` (cells
-       removed and added for the quantizer, each of the four lanes and any shared term), and
-       ``goals`` in revision B's sign-off run
+       removed and added for the quantizer, each of the four lanes and any shared term; no
+       shared term in r27 and r28), and ``goals`` in revision B's sign-off run
 
 The same round checked these and found them to close: arithmetic widths (24-bit
 coefficients, 17-bit lane sum), same-word merging, one frame in four cycles, the SRAM's

@@ -253,7 +253,8 @@ It is built as an ECO on release 1.1's final database (``make revb``, see the pl
 Revision B), and its views are written to ``build/revb/handoff/`` by the same make rules. The
 abstract must equal release 1.1's committed ``handoff/nerine_ccs.lef`` (its sign-off
 configuration checks that), so a chip floorplanned with release 1.1 takes revision B without
-a change. Its Liberty views, SPEF, netlists and GDS are its own.
+a change. Its Liberty views, SPEF, netlists and GDS are its own. No revision B sign-off run
+has ended yet, so its views have not been delivered and the figures below are release 1.1's.
 
 Measured figures
 ----------------

@@ -447,13 +447,23 @@ ECO script
      they are legalized with the padding rule while every start cell stays locked. Without
      the global placement the new cells stayed packed around their registers and global
      route overflowed there,
-   * repair the new cells and changed nets on placement estimates (round 0), with every
-     unchanged net and every start cell off the changed nets set dont_touch. A start cell on a
-     changed net (a cone register, or another load of a register output that feeds a cone)
-     cannot be dont_touch, because repair_design stops where a buffer must go before a
-     dont_touch load, so any new size of such a cell is taken back,
-   * report timing at global route in both modes, then route only the nets whose
-     connections changed, on top of the kept routing, with the frozen flow's route scripts,
+   * route the changed nets globally around the kept wires. Where tiles overflow, a
+     placement blockage over them (a tile wider on each side) moves the new cells out of
+     them by legalization, and the global route is run again, until no tile overflows or a
+     round takes nothing away; the blockages are then removed,
+   * repair the new cells and changed nets on their global route estimates (round 0), with
+     every unchanged net and every start cell off the changed nets set dont_touch. A start
+     cell on a changed net (a cone register, or another load of a register output that feeds
+     a cone) cannot be dont_touch, because repair_design stops where a buffer must go before
+     a dont_touch load, so any new size of such a cell is taken back. On placement
+     estimates the repair did not see the nets that the global route lays around the kept
+     wires,
+   * judge timing in both modes before any detailed route, with the changed nets on their
+     global route estimate and every kept net on the start's extraction
+     (``flow/revb_spef.py``; the global route estimate of kept nets is not their wire on a
+     database that has been through ECO rounds). A failing endpoint in any group, corner or
+     mode stops the stage there. Then route only the nets whose connections changed, on top
+     of the kept routing, with the frozen flow's route scripts,
    * repair on extracted parasitics in rounds, as the frozen flow does, limited in the same
      way (``flow/revb_repair.tcl``),
    * fill again, extract at each corner, and write the GDS and the hand-off views.
@@ -471,6 +481,8 @@ Sign-off
    placement, with the reason. Its goals bound the cells added (the new cones plus an
    allowance for repair buffers), the cells removed, the cells moved (0) and the nets
    rerouted. We set them from the netlist difference before the first run and do not move
-   them to fit a run. ``equiv`` compares the final netlist with the resynthesized patched RTL.
+   them to fit a run. The nets rerouted count each removed net, each new net and each kept
+   net whose wire differs, with an allowance for the kept nets that the router lays again
+   around the new wires. ``equiv`` compares the final netlist with the resynthesized patched RTL.
 
 ``make signoff`` builds and signs off release 1.1 and then revision B from a clean checkout.

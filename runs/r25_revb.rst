@@ -1,12 +1,13 @@
-r25 and r26: release 1.1 rebuilt on a new machine, and revision B's ECO stage on its databases
-==============================================================================================
+r25 to r28: release 1.1 rebuilt on a new machine, and revision B's ECO stage
+===========================================================================
 
 The build folder of r23 and r24 was lost with the machine that held it, so release 1.1's final
 database, which revision B starts from, had to be built again. r25 is one ``make signoff`` on 8
 threads from an empty build folder at b2fb135 (the untracked first versions of
 ``flow/netlist.py`` and ``flow/revb_insert.py`` beside it, which the release flow does not
-read). r26a and r26b are trials of revision B's ECO stage on copies of r25's databases, run
-beside it, before the final database existed.
+read). r26a to r26e are trials of revision B's ECO stage on copies of r25's databases. r27 and
+r28 are ``make signoff`` runs on r25's build folder, which sign off release 1.1 again and run
+revision B's ECO on its final database; r27 was stopped in revision B's repair rounds.
 
 r25: release 1.1 again
 ----------------------
@@ -28,6 +29,46 @@ the SHA-256 of r25's stage databases, for later runs to compare:
    4_1_grt.odb     2fe0de149145e76a   (global route overflow 0)
    4_2_trunks.odb  179c9a21dbb0165e
    4_route.odb     faf6dff0a82fdb84
+
+How r25 ended
+~~~~~~~~~~~~~
+
+r25's processes were ended with the machine's time slot in ECO round 2's detailed route, with
+round 2's extraction, repair and trunk route written (``5_eco_2_trunks.odb``, 09:01). On the
+same build folder the round was then continued from that database by a copy of
+``flow/eco.sh`` that starts at round 2's route
+and is otherwise unchanged (same scripts, 8 threads; the copy is not in the repository, since
+it only resumes a killed run). make then took ``5_eco.odb`` as up to date and ran the finish
+and the hand-off views (``make finish handoff``, the commands of ``make signoff``).
+
+.. code-block:: text
+
+   round 1: 4_route repaired and routed into 5_eco_1, 5857 s (route session 4553 s)
+   round 2: 5_eco_1 repaired and routed into 5_eco_2, 2337 s (route session 1728 s; the
+            first 600 s, 08:51 to 09:01, are the part before the stop, taken as 600 s)
+   round 3: 5_eco_2 has nothing to repair and no trunk on met1 or met2, 77 s
+     before repair, extracted 5_eco_2: setup 0.370 ns, hold 0.050 ns
+   ECO result: 5_eco_2, 0 detailed route violations, 0 antenna nets
+
+The committed LEF abstract and the three Liberty views (``handoff/``, written from r23's final
+database and its extraction) equal r25's byte for byte, and so does the routed picture
+(``runs/nerine_ccs_routed.png`` against ``build/flow/reports/6_final.png``). r23's databases
+are gone, so this, and the sign-off's ``record`` check below, is what shows that r25 rebuilt
+release 1.1. The leading 16 hex digits of the SHA-256 of the rest of r25's stage files:
+
+.. code-block:: text
+
+   5_eco.odb, 6_final.odb   6860f289a122f2af   (the finish writes the ECO's database again)
+   6_final.gds              d3536e8e3b4d6312
+   6_final_ss.spef          73fe2f1fa8b2c837
+   6_final_ff.spef          ca1ff3a6ce058408
+
+Release 1.1's sign-off on r25's final database, at a4def1e from a clean clone of main beside
+this build folder (``tests/run_signoff.sh``, 10:08 to 10:30), gave
+``SIGNOFF PASS nerine_ccs: 30 passed; not applicable: lock, frozen, levels, faults`` with the
+``record`` check passing 18 of 18 figures against r23's ``runs/signoff.csv``, and the scan,
+four-state, DFM and floorplan checks passing. The lock check found no locked limits to compare
+from that clone's folder; in r27 and r28 below it compares them and passes.
 
 Netlist difference
 ------------------
@@ -67,8 +108,15 @@ Set in ``signoff/nerine_ccs_revb.toml`` from this difference, before any ECO rou
 * cells added: 2,717 to 3,000, the new cones plus 283 repair and hold buffers, more than three
   for each of the 84 endpoints (release 1.1's repair added 17 cells to the same cones).
 * cells moved: 0.
-* nets rerouted: at most 3,250, the 2,932 nets whose connections the insertion changes and a
-  tenth more for the repair rounds.
+* nets rerouted: first at most 3,250, the 2,932 nets whose connections the insertion changes
+  and a tenth more for the repair rounds. The sign-off's figure counts otherwise: each removed
+  net, each new net and each kept net whose wire differs. ``--only frozen,goals`` on trial
+  r26d's round 0 (below) measured 5,924: 2,318 removed, 2,827 new, 779 kept nets with another
+  wire (the 196 at the cones' inputs, and neighbours that the router laid again). Before
+  revision B's first sign-off run the goal was set again in the figure's terms: 2,318 removed,
+  at most 3,000 new (one a cell, as cells added), 196 at the inputs and an allowance of 1,000
+  neighbours, a third of the nets routed (release 1.1's first ECO round moved 667 neighbours
+  beside 220 nets routed again), so at most 6,500.
 
 Placement of the new cells (r26a)
 ---------------------------------
@@ -159,6 +207,154 @@ frozen item changes with them. With the renaming
 (71 diodes), ``repair_antennas`` on the inserted database found 95 antenna violations on its
 global routes, repaired them down to 0 in three iterations and returned.
 
+Repair and judgement at global route (r26c, r26d, r26e)
+-------------------------------------------------------
+
+Three trials of the changed stage, run beside the end of r25 on copies of its databases, each
+with 3 to 6 threads.
+
+**r26c: round 0 on global route estimates.** On r26b's inserted database (r25's
+``4_route.odb`` as the start), round 0 repaired on the global route that the insertion left
+(``estimate_parasitics -global_routing``), with no incremental route opened around the
+repair: the resizer keeps its own while it repairs on these estimates, and with a second one
+opened around it r26a had stopped on GRT-0183. Before the repair the estimate read -9.779 ns
+setup, 1,393 pins over the slew limit and 118 over the capacitance limit; ``repair_design``
+resized 278 cells and inserted 92 buffers in 235 nets, after which ``repair_timing`` found no
+setup violation, in about a minute and without GRT-0183. Timed in a session of its own on
+the written database at global route (``flow/finish_timing.tcl``), setup was +0.414 ns at ss
+in ``func`` (a path outside the cones, as in r26a) and +7.147 ns in ``shift``, hold +0.004 ns
+at ff. In the repair's own session the same estimate read a hold WNS of -0.041 ns after the
+repair, 45 ps lower than the fresh session, so the stage takes no figure from that session.
+
+**r26d: the stage on a copy of r25's ``5_eco_1.odb``** (release 1.1 after its first ECO round,
+which adds four clock buffers and 220 rerouted nets, so nearer the final database than
+``4_route.odb``). With every net on global route estimates, round 0's result read setup
+-0.384 ns at ss (``req_data[4]`` to ``req_ready``) and hold -0.148 ns at ff (37 endpoints, worst
+``g_lane[0].u_lane.weights[496]`` to a product tree register), on paths that no changed net
+touches: both run through ``clkslew_1``, a clock buffer of release 1.1's first ECO round,
+whose net the estimate put at 0.37 pF. The start's own extraction passes those paths. The
+judgement therefore reads the start's extraction for every kept net and the global route
+estimate for the nets routed again (``flow/revb_spef.py``). ``read_spef`` cannot be laid over
+an estimate: after reading the start's SPEF over the estimate a new cone net read 0 pF of
+wire. So the script writes one SPEF a corner with each net once, renames the kept antenna
+diodes as the insertion did, and puts to ground the coupling capacitors of kept nets whose
+far node is on a net left out (6,869 at ss). On that file r26d read +0.483 ns setup at ss and
++0.030 ns hold at ff, with no failing row in either mode. The stage now stops before the
+detailed route if any row fails; on r26d's reports with every net estimated that check
+counted 7 failing rows and would have stopped.
+
+r26d's round 0 (2,827 new cells with 110 repair buffers, 3,042 nets routed again) then routed
+in one session of 74 minutes on 6 threads: 7,307 markers after the first iteration, 0 after
+the 26th, an antenna round on 9 nets and 0 markers and 0 antenna nets after it. Beside the new
+nets, 780 kept nets got another wire (215 that the insertion or repair dropped, 565 that the
+router laid again around the new wires). The trial stopped there, because
+``flow/revb_eco.sh`` was edited while it ran; no repair round ran on it. ``signoff run
+signoff/nerine_ccs_revb.toml --only frozen,goals`` on its round-0 database passed ``frozen``
+(ports, pins, pin order, outline, clock tree and placement unchanged but for the 2,318 removed
+cells) and measured cells added 2,827, removed 2,318, moved 0, resized 0 and nets rerouted
+5,924 (see the goals above).
+
+**r26e: congestion after insertion.** In a 55 x 60 um window at x 1,925 to 1,980 um and
+y 1,380 to 1,440 um, among the ``rec_data`` registers of lanes 2 and 3, the start holds 217
+logic cells with 791 signal pins and no cell of release 1.1's cones; the insertion put 67 new
+cells with 220 signal pins on its free sites. A global route of the nets without wire around
+the kept wires (``-congestion_iterations 100``) then overflowed in 13 tiles there (16 in
+all), and 9 tiles (11) with no layer adjustment at all, so the overflow is not the
+adjustments' reserve. ``global_placement -routability_driven`` gave the same placement as
+without it (no routability iteration ran). The insertion now routes globally, puts a
+placement blockage over each overflowing tile widened by a tile, legalizes the new cells out
+of them with every start cell locked, and routes again, until nothing overflows or a round
+takes nothing away: on the copy 15 overflow in 12 tiles, then 8 in 4, then 8 again. The 4
+tiles left (x 1,966 to 1,980 um, y 1,407 to 1,421 um) hold no new cell; new nets cross them to
+the registers' D pins, and the detailed route is left to resolve them.
+
+r27: make signoff at bb2392b, stopped in revision B's third repair round
+------------------------------------------------------------------------
+
+``REVB_SIGNOFF_ARGS=--record make signoff`` at bb2392b on 8 threads, from 10:17:50, on r25's
+build folder: make took every release 1.1 stage as up to date and ran release 1.1's sign-off
+beside revision B's ECO.
+
+Release 1.1 gave ``SIGNOFF PASS nerine_ccs: 31 passed; not applicable: frozen, levels,
+faults`` (lock and record among the passed, record 18 of 18 within 2% of r23's figures; 1,274
+s), and the scan, four-state, DFM (10 of 10 rows) and floorplan checks passed. Its summary
+names the commit "with local changes": two documents that no build step reads were being
+edited in the checkout during the run. Every figure of its report equals r23's
+(setup +0.227 ns at ss in ``func``, hold +0.049 ns at ff, 40,055 placed cells, 45.70%).
+
+Revision B's ECO ran as follows (``build/revb/flow/reports/5_eco_rounds.txt``):
+
+.. code-block:: text
+
+   insertion: global route 1: 11 tiles over capacity, overflow 12
+              global route 2: 4 tiles, overflow 4 (11 placement blockages)
+              global route 3: 4 tiles, overflow 4 (15 blockages), the rounds stop
+   round 0 repair on global route estimates: 485 pins over the slew limit and 29 over the
+     capacitance limit before it; 5 start registers sized up and restored; 2,960 nets
+     routed again
+   judgement at global route (changed nets estimated, kept nets extracted), both modes:
+     no failing row; func setup at ss +0.370 ns (clk_sample, release 1.1's own worst path),
+     +1.178 ns (clk_fabric); hold at ff +0.050 ns (clk_sample), +0.100 ns (clk_fabric);
+     shift setup at ss +7.091 ns (path delay group). Paths into the 84 cone endpoints alone:
+     setup +2.83 ns at ss (rec_data[32]), hold +0.27 ns at ff (rec_data[41])
+   round 0 route: 3,145 s, 8 markers left, 0 antenna nets; 2,745 new nets, 629 kept nets
+     with another wire (215 dropped, 414 laid again around the new wires)
+   round 1: extracted round 0 setup +0.377 ns, hold +0.049 ns; 33 pins over the slew limit;
+     118 nets routed again; route 1,243 s, 0 markers, 0 antenna nets; 444 kept nets with
+     another wire
+   round 2: 20 pins over the slew limit, 7 start registers sized up and restored, 4 nets
+     routed again; route 266 s, 0 markers
+   stopped at 11:52 in round 3's repair
+
+The 20 pins of round 2 were all on nets that lane 2's ``dot`` registers (sdfxtp_1) and lane
+3's ``sum_valid`` drive into the new cones. The repair sized those registers up in every round,
+the stage took their old sizes back (a larger master would overlap a neighbour, and no start
+cell may move), and at ss three of the nets stayed over the specification's 1.0 ns slew limit:
+``g_lane[2].u_lane.dot[11]`` 1.10 ns, ``dot[9]`` 1.05 ns and ``dot[5]`` 1.02 ns on round 1's
+extraction. The sign-off's electrical check would have failed, and further rounds could not
+change that, so the run was stopped. The repair now keeps every flip-flop and latch master
+dont_use (e9b3101); on a copy of round 1's database it then buffered those nets (5 buffers in
+7 nets) and resized no start cell.
+
+``signoff run signoff/nerine_ccs_revb.toml --only equiv,structure,frozen,goals,crossings`` on
+r27's round 2 database passed ``equiv`` (the netlist against the patched RTL synthesized by
+release 1.1's script), ``structure``, ``crossings`` and ``frozen`` (ports, pins, pin order,
+outline, clock tree, placement but for the 2,318 removed cells), and measured cells added
+2,745, removed 2,318, resized 0, moved 0 and nets rerouted 5,694; the goal items on those
+five figures passed, the others had no figure in a partial run.
+
+r28: make signoff at e9b3101
+----------------------------
+
+``REVB_SIGNOFF_ARGS=--record make signoff`` at e9b3101 on 8 threads, from 11:53:23, on r25's
+build folder with r27's revision B stages taken again from the insertion (the ECO's scripts
+changed). The CI check of e9b3101 (``.ci/run`` from a clean clone, 9 steps passing) ran beside
+it from 11:59 for 13 minutes.
+
+Release 1.1 gave ``SIGNOFF PASS nerine_ccs: 31 passed; not applicable: frozen, levels,
+faults`` at e9b3101 with no local change (1,485 s), the scan, four-state, DFM and floorplan
+checks passing, and every figure of its report equal to r23's.
+
+Revision B's ECO (``build/revb/flow/reports/5_eco_rounds.txt``):
+
+.. code-block:: text
+
+   insertion: global route 1: 11 tiles over capacity, overflow 12
+              global route 2: 4 tiles, overflow 4 (11 placement blockages)
+              global route 3: 4 tiles, overflow 4, the rounds stop
+   round 0 repair on global route estimates: 485 pins over the slew limit and 29 over the
+     capacitance limit before it, no start cell resized, 2,964 nets routed again
+   judgement at global route (changed nets estimated, kept nets extracted), both modes:
+     no failing row; func setup at ss +0.370 ns (clk_sample), +1.178 ns (clk_fabric); hold at
+     ff +0.050 ns (clk_sample), +0.100 ns (clk_fabric); shift setup at ss +7.091 ns (path
+     delay group). Paths into the 84 cone endpoints alone: setup +2.83 ns at ss
+     (rec_data[32]), hold +0.35 ns at ff (rec_data[44])
+   round 0 route: 5,447 s, 90 markers left after the antenna round, 0 antenna nets; 2,749 new
+     nets, 667 kept nets with another wire
+   round 1: extracted round 0 setup +0.380 ns, hold +0.048 ns; 37 pins over the slew limit,
+     no start cell resized, 135 nets routed again
+   round 1 route: running at the time of writing (123 markers after its 10th iteration, 13:57)
+
 Bench and offset on release 1.1's rounding
 ------------------------------------------
 
@@ -176,8 +372,11 @@ mutants killed (20 of 20 in control), the survivors being release 1.1's two.
 What was not run
 ----------------
 
-* r25 had not ended at the time of writing (ECO round 1), so release 1.1's final database of
-  this machine, its sign-off and its own checks are not here.
-* No ECO stage has run on the frozen final database, so revision B has no final database,
-  hand-off views or sign-off run; the frozen, equiv and goal checks have not been judged on a
-  final layout.
+* Revision B's whole sign-off run: r28 was in ECO round 1 at the time of writing, so revision
+  B has no final database, hand-off views, DFM table or own checks yet, and ``electrical``,
+  ``slack``, ``rebuilt`` (its LEF against release 1.1's), ``goals`` and ``record`` have not
+  been judged on its final layout. Its first sign-off is set to run with ``--record``.
+* One ``make signoff`` from an empty build folder for both releases: the release build alone
+  takes over five hours on this machine, so r27 and r28 ran on r25's build folder.
+* r23's databases are gone, so r25's stage databases were not compared with r23's byte for
+  byte; the views, the routed picture and the sign-off figures were.

@@ -309,16 +309,17 @@ detailed router's own count.
      - 40,055
      - 45.70%
    * - r25
-     - b2fb135
-     - ECO round 1 of release 1.1 when recorded (rebuilt on a new machine, running)
-     - +0.712 (global route estimates, ``4_route``)
-     - +1.916
+     - b2fb135; ECO round 2 continued at a4def1e, sign-off at a4def1e
+     - GDS and sign-off (SIGNOFF PASS, 30 checks, lock not compared in that clone; own checks
+       pass; release 1.1 rebuilt on a new machine, views and routed picture equal r23's)
+     - +0.227 (``req_data[8]`` to ``req_ready``)
+     - +0.746 (output to ``ahb_hrdata``)
      - 0.000
-     - -0.045 (before the ECO)
+     - +0.049
      - 0
-     - 156 markers after the main route
-     - 39,925
-     - 45.69%
+     - 0 (router checker), 0 DRC
+     - 40,055
+     - 45.70%
    * - r26a
      - 4f4f305
      - revision B inserted and repaired on a copy of r25's ``4_2_trunks.odb`` (trial)
@@ -341,6 +342,63 @@ detailed router's own count.
      - 1 marker after round 0's route, then SIGSEGV in its antenna repair
      - 40,266 (after round 0)
      - trial
+   * - r26c
+     - working tree before 654c960 (round 0 on global route estimates)
+     - round 0 repaired on r26b's inserted database (trial)
+     - +0.414 (global route estimates, after round 0)
+     - +1.092
+     - 0.000
+     - +0.004
+     - congested (GRT-0115)
+     - not routed
+     - 40,345 (after round 0)
+     - trial
+   * - r26d
+     - working tree before 654c960 (without the congestion rounds; judged by ``flow/revb_spef.py`` afterwards)
+     - revision B's ECO stage on a copy of r25's ``5_eco_1.odb`` to round 0's route (trial)
+     - +0.483 (changed nets on global route estimates, kept nets extracted, after round 0)
+     - +1.143
+     - 0.000
+     - +0.030
+     - 16 in 13 tiles after insertion
+     - 0 after round 0's route and its antenna round
+     - 40,492 (after round 0)
+     - trial
+   * - r26e
+     - working tree before 654c960
+     - revision B's insertion on a copy of r25's ``5_eco_1.odb`` (trial)
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 15 in 12 tiles, then 8 in 4 after the placement blockages
+     - not routed
+     - 40,356 (inserted)
+     - trial
+   * - r27
+     - bb2392b, ``make signoff`` on r25's build folder
+     - release 1.1 signed off again (SIGNOFF PASS, 31 checks); revision B stopped in its third
+       repair round (three nets over the slew limit)
+     - +0.377 (revision B, extracted round 1)
+     - not read
+     - 0.000
+     - +0.048 (revision B, extracted round 1)
+     - 4 in 4 tiles after insertion
+     - 0 after round 1
+     - not counted
+     - not counted
+   * - r28
+     - e9b3101, ``make signoff`` on r25's build folder
+     - release 1.1 signed off again (SIGNOFF PASS, 31 checks, own checks pass); revision B in
+       ECO round 1 at the time of writing
+     - +0.380 (revision B, extracted round 0)
+     - not read
+     - 0.000
+     - +0.048 (revision B, extracted round 0)
+     - 4 in 4 tiles after insertion
+     - 90 markers after round 0's route
+     - not counted
+     - not counted
 
 The branch ``fixed-trunks`` was rebased onto main after r19b; the flow files of 6ddd6c4 and
 153f2ca are those of a0cade0 and b3b8d4c.
@@ -365,6 +423,7 @@ route, r19 and the ECO onward on its routed database, r19b, kept on a branch),
 whole run r20, the stopped run r21, and the reroute of trunks left on met1 and met2 with
 r22t and r22), ``r23_closure.rst`` (one ``make signoff`` at 30deffa from an empty build
 folder: SIGNOFF PASS with every own check passing; and r24, the release run of 1.1),
-``r25_revb.rst`` (release 1.1 rebuilt on a new machine as r25, and revision B's ECO stage
-tried on its databases as r26a and r26b).
+``r25_revb.rst`` (release 1.1 rebuilt on a new machine as r25, revision B's ECO stage
+tried on its databases as r26a to r26e, the stopped ``make signoff`` r27 and the
+``make signoff`` r28 that signs off both).
 ``signoff.csv`` holds the main figures as written by the sign-off command's ``--record``.

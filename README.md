@@ -11,13 +11,13 @@ is hardened flat as one level, `nerine_ccs`, with our own Yosys and OpenROAD sta
 
 ![Routed nerine_ccs: eight SRAMs between the reserved met4 bands, logic in the north band and the centre spine](runs/nerine_ccs_routed.png)
 
-**Signed off: release 1.1. Not signed off yet: revision B (release 1.2).**
+**Signed off: release 1.1, again in r28 at e9b3101. Not signed off yet: revision B (release 1.2), whose first whole sign-off run (r28) was in its ECO repair rounds when this was written.**
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | e0124e5 | r16, one `make signoff` from an empty build folder | SIGNOFF PASS, 31 checks passed; DFM clock trunk row failing at 3,048 segments (`runs/r16_release.rst`) |
-| 1.1 | 61ef1cd | r23 at 30deffa, and the release run r24 at 61ef1cd, each one `make signoff` from an empty build folder | SIGNOFF PASS, 31 checks passed, every own check passing; r24's stage databases byte for byte r23's (`runs/r23_closure.rst`) |
-| 1.2 (revision B) | none yet | none yet | not run: the ECO stage is written and was tried on an early database only (`runs/r25_revb.rst`) |
+| 1.1 | 61ef1cd | r23 at 30deffa, and the release run r24 at 61ef1cd, each one `make signoff` from an empty build folder; rebuilt on a new machine as r25 and signed off again in r28 at e9b3101 | SIGNOFF PASS, 31 checks passed, every own check passing; r24's stage databases byte for byte r23's; r25's LEF, Liberty views and routed picture equal r23's, and r28's sign-off figures equal r23's (`runs/r23_closure.rst`, `runs/r25_revb.rst`) |
+| 1.2 (revision B) | none yet | r28, one `make signoff` at e9b3101 on r25's build folder, running (ECO round 1) at the time of writing; r27 at bb2392b stopped | not signed off: no revision B sign-off run has ended (`runs/r25_revb.rst`) |
 
 Release 1.1's sign-off passed with `frozen`, `levels` and `faults` not applicable (nothing
 frozen or levelled, no fault listed), and `rebuilt`, `record` and `lock` among the passed
@@ -33,13 +33,24 @@ make targets stay as they are: its RTL, model, vector and testbench changes are 
 frozen flow's finish and hand-off in `build/revb` (plan, Revision B). Its sign-off
 configuration is `signoff/nerine_ccs_revb.toml`. Runs are listed in `runs/runs.rst`.
 
+Revision B's ECO stage has run on release 1.1's final database in r27 and r28 (plan, Revision
+B; `runs/r25_revb.rst`). Before the first detailed route it is judged with the changed nets on
+their global route estimate and every kept net on release 1.1's extraction; in r28 no group,
+corner or mode failed (worst setup +0.370 ns at ss and hold +0.050 ns at ff, both on release
+1.1's own paths; into the 84 cone endpoints +2.83 ns setup and +0.35 ns hold). r27 was stopped
+in its third repair round because three nets from lane registers into the new cones stayed at
+1.02 to 1.10 ns against the 1.0 ns slew limit; e9b3101 keeps the registers' sizes fixed so that
+the repair buffers those nets, and r28 runs with it. On r27's round 2 database `equiv`,
+`structure`, `crossings` and `frozen` passed, with cells added 2,745, removed 2,318, moved 0,
+resized 0 and nets rerouted 5,694.
+
 ## Targets and results
 
 The SRAM has only a typical view, so SRAM paths are estimates, and its power is the 4 mW per
 macro of the specification, so power and IR drop are estimates. Figures are from the sign-off
 command unless a script is named.
 
-| Target | Specification | Measured (run r23, commit 30deffa) | Met |
+| Target | Specification | Measured (run r23, commit 30deffa; r28 at e9b3101 equal) | Met |
 |---|---|---|---|
 | Sample clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 375 ps | setup WNS +0.227 ns (`req_data[8]` to `req_ready`) | yes |
 | Fabric clock | 40 MHz, 750 ps | setup WNS +0.746 ns (`u_config.data_addr[3]` to `ahb_hrdata[12]`) | yes |
@@ -94,23 +105,37 @@ Closed:
 - Hand-off views read back by the tools an integrator uses; LEF and Liberty committed in
   `handoff/` and compared with the rebuilt ones by the sign-off command.
 - RTL freeze, with the outline, band grid and macro places of r06 fixed (`doc/plan.rst`).
+- Release 1.1 rebuilt on a new machine (r25) and signed off again at e9b3101 (r28): SIGNOFF
+  PASS with 31 checks, every figure equal to r23's, the committed LEF and Liberty views and the
+  routed picture equal byte for byte; r23's databases are gone, so the stage databases
+  themselves could not be compared with r23's.
+- Revision B's ECO stage (`flow/revb_eco.sh`) on release 1.1's final database: insertion
+  with placement blockages over overflowing global route tiles, round 0 repaired on global
+  route estimates with start registers kept at their size, the judgement before the first
+  route on changed nets estimated and kept nets extracted (no failing row in r28; cones +2.83
+  ns setup, +0.35 ns hold), and repair rounds on the extraction. On r27's round 2 database,
+  `equiv`, `structure`, `crossings` and `frozen` passed (cells moved 0, resized 0).
+- `signoff/nerine_ccs_revb_removed.toml` is the same when written from the ECO on the final
+  database (r27 and r28) as when written from the trial on `4_route.odb`.
 
 Open:
 
-- Revision B (release 1.2) is not signed off and has no final database. Its ECO stage has run
-  only as trials on copies of r25's early databases (`runs/r25_revb.rst`). On the routed
-  `4_route.odb` its setup at global route after round 0 was -7.416 ns at ss in `func` (37
-  `rec_data` endpoints behind new gates on nets detoured round one congested spot among the
-  kept wires, north of lane 2), so the judgement at global route (setup at or above 0 ns
-  before the first route) is not met yet. That trial's route stopped
-  in the antenna repair on a diode name that the insertion left in use; the insertion now
-  renames the kept diodes, and the antenna repair then ran on the inserted database. No repair round on extracted parasitics has run.
-- `signoff/nerine_ccs_revb_removed.toml`, the removed cells of revision B's `[frozen]` table,
-  was written from the trial on `4_route.odb`, and must be written again by `make revb-frozen`
-  from the ECO on the frozen final database.
-- Release 1.1 was being built again on a new machine (r25, at b2fb135) and had not ended. r23's
-  databases are gone, so byte identity with r23 can only be judged by the `rebuilt` and
-  `record` checks; r25's stage hashes are recorded for later runs.
+- Revision B (release 1.2) is not signed off: no whole sign-off run of `nerine_ccs_revb` has
+  ended, so it has no final database, hand-off views, DFM table, own checks or target figures
+  yet, and the README's target table has no revision B column. r28 (`make signoff` at
+  e9b3101) was in ECO round 1 when this was written: round 0's route took 91 minutes and left
+  90 markers after its antenna round, which round 1's route was clearing (123 after its
+  10th iteration at 13:57). Its first revision B sign-off is set to run with `--record`, which writes
+  revision B's rows of `runs/signoff.csv`.
+- One `make signoff` from a clean checkout for both releases is not done: on this machine the
+  release build alone takes over five hours (r25), so r27 and r28 ran on r25's build folder.
+- The nets-rerouted goal of revision B was set again before its first sign-off run, in the
+  figure's own terms (removed, new and kept nets with another wire, at most 6,500), after a
+  partial run on a trial showed that the first setting (3,250) counted only the nets whose
+  connections change (`signoff/nerine_ccs_revb.toml`, `runs/r25_revb.rst`).
+- After revision B's insertion, global route still overflows in 4 tiles (overflow 4, r28)
+  among lane 2 and 3's `rec_data` registers, where the new nets cross to the registers' D
+  pins; the detailed route is left to resolve them.
 - Two mutants survive in the drawn set, and no port shows either. A missing reset on lane 0's
   first valid stage is cleared by the first clock edge inside any legal reset, because its
   input comes from registers held by that reset. A constant bit of lane 2's crossbar select
@@ -153,7 +178,7 @@ run beside it.
 | `make eco` | `build/flow/5_eco.odb`: the routed database repaired on its extracted parasitics in up to four rounds, with only the changed nets routed again each round, and the ECO check |
 | `make finish` | `build/flow/6_final.odb`, `.def`, `.gds`, SPEF per corner, timing on the SPEF |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists and SDC in `build/handoff/`, each read back by KLayout, OpenROAD or OpenSTA; `make handoff-update` copies the LEF and Liberty views to `handoff/` |
-| `make signoff` | everything to GDS and the hand-off views, then `signoff run signoff/nerine_ccs.toml` (both modes, all corners), the scan shift simulation, the four-state check, the DFM table and the floorplan check (summary in `build/signoff/summary.txt`); then `make revb` and the same for revision B (`build/signoff/revb/summary.txt`) |
+| `make signoff` | everything to GDS and the hand-off views, then `signoff run signoff/nerine_ccs.toml` (both modes, all corners), the scan shift simulation, the four-state check, the DFM table and the floorplan check (summary in `build/signoff/summary.txt`, log in `build/signoff/release.log`), beside `make revb`; then the same checks for revision B (`build/signoff/revb/summary.txt`). `REVB_SIGNOFF_ARGS` passes options such as `--record` to revision B's run alone |
 | `make revb` | revision B: `eco/sources.sh` (patched copy in `build/revb/src`), synthesis of the patched RTL, the ECO on a copy of `build/flow/6_final.odb` (`flow/revb_eco.sh`), then finish and hand-off views in `build/revb/flow` and `build/revb/handoff` |
 | `make revb-frozen` | rewrites `signoff/nerine_ccs_revb_removed.toml`, the removed cells that revision B's `[frozen]` table excepts, from the ECO's report |
 | `make signoff-revb` | revision B's sign-off and own checks alone, on `build/revb` |
@@ -163,6 +188,10 @@ One `make signoff` took 127.5 minutes on 8 threads in r23, alone on the machine:
 synthesis to global route, 1.5 for the clock trunk route, 55.7 of detailed routing with its
 antenna round, 51.3 for the ECO (round 1 35.3, round 2 15.3, round 3 found nothing to repair),
 1 for the finish and the hand-off views, and 11 for the sign-off command and the own checks.
+On the present machine release 1.1 alone took over five hours in r25 (22 minutes to the trunk
+route, 192 for the main route, 98, 39 and 1.3 for the ECO rounds, 5 for the finish and views,
+22 for the sign-off command), with trials beside it for most of that time. Revision B's ECO
+took 105 minutes from its insertion to the end of round 0's route in r28, and 65 in r27.
 The make target exits with an error while the DFM table has a failing row.
 Stages rerun when
 the content of their inputs changes. `build/` may be a link to a cache folder.
