@@ -61,3 +61,36 @@ max = 6500
 [[rebuilt]]
 committed = "handoff/nerine_ccs.lef"
 built = "build/revb/handoff/nerine_ccs.lef"
+
+# FAULTS
+# Each build patches revision B's copy in build/revb/src, written by eco/sources.sh,
+# because rtl/ holds release 1.1 and must stay as released.
+[[fault]]
+name = "revb_quantizer_ties_down"
+build = "patch -p1 -d build/revb/src --fuzz=0 < tests/faults/revb_quantizer_ties_down.patch"
+fails = "bench:run/test=arith"
+
+[[fault]]
+name = "revb_quantizer_ties_up"
+build = "patch -p1 -d build/revb/src --fuzz=0 < tests/faults/revb_quantizer_ties_up.patch"
+fails = "bench:run/test=arith"
+
+[[fault]]
+name = "revb_quantizer_sticky_short"
+build = "patch -p1 -d build/revb/src --fuzz=0 < tests/faults/revb_quantizer_sticky_short.patch"
+fails = "bench:run/test=arith"
+
+[[fault]]
+name = "revb_rescale_ties_down"
+build = "patch -p1 -d build/revb/src --fuzz=0 < tests/faults/revb_rescale_ties_down.patch"
+fails = "bench:run/test=arith"
+
+[[fault]]
+name = "revb_rescale_ties_up"
+build = "patch -p1 -d build/revb/src --fuzz=0 < tests/faults/revb_rescale_ties_up.patch"
+fails = "bench:run/test=arith"
+
+[[fault]]
+name = "revb_rescale_sticky_short"
+build = "patch -p1 -d build/revb/src --fuzz=0 < tests/faults/revb_rescale_sticky_short.patch"
+fails = "bench:run/test=arith"
