@@ -369,23 +369,28 @@ $(HANDOFF_READ)/netlist_pg.log: $(HANDOFF_DIR)/$(DESIGN)_pg.v $(STAMPS)/handoff.
 
 # An ECO on release 1.1's final database, which stays as it is: eco/*.patch
 # applied to a copy of the sources, the patched RTL synthesized, its cones put
-# in place of the old ones (flow/revb_eco.sh), then the frozen flow's finish
-# and hand-off in a folder of their own.
+# in place of the old ones, then the frozen flow's finish and hand-off in a
+# folder of their own. The ECO starts from the archive of release 1.1's
+# signed-off database (release/1.1), so it needs no build of release 1.1.
 REVB_DIR  := build/revb
 REVB_SRC  := $(REVB_DIR)/src
 REVB_FLOW := $(REVB_DIR)/flow
 REVB_SYNTH := $(REVB_DIR)/synth
+REVB_OLD_SYNTH := $(REVB_DIR)/synth_1.1
 REVB_STAMPS := $(REVB_FLOW)/stamps
+REVB_STEPS := $(REVB_FLOW)/steps
 REVB_SOURCES := $(sort $(wildcard eco/* rtl/* tb/* model/*.py tests/cases/arith/*))
+ARCHIVE := release/1.1
+ARCHIVE_FILES := $(addprefix $(ARCHIVE)/,6_final.odb.xz macros.json outline.json scan_chains.json SHA256SUMS)
 
-.PHONY: revb-sources revb-synth revb-eco revb
+.PHONY: revb-sources revb-synth revb-eco revb release-archive archive-check
 
 # The rules below are left out of the sub-makes that synthesize and finish
 # revision B, whose own rules for the same files are the frozen flow's.
 ifneq ($(FLOW_DIR),$(REVB_FLOW))
 revb-sources: $(REVB_SRC)/design.json
 revb-synth: $(REVB_SYNTH)/$(DESIGN).v
-revb-eco: $(REVB_FLOW)/5_eco.odb
+revb-eco: $(REVB_FLOW)/reports/5_eco_clean.rpt
 
 $(REVB_STAMPS)/sources.sum: FORCE
 	$(call stamp,$(REVB_SOURCES) design.json,)
@@ -396,67 +401,125 @@ $(REVB_SRC)/design.json: $(REVB_STAMPS)/sources.sum
 $(REVB_SYNTH)/$(DESIGN).v: $(REVB_SRC)/design.json
 	$(MAKE) SYNTH_DIR=$(REVB_SYNTH) FLOW_DIR=$(REVB_FLOW) RTL_FILES="$(patsubst rtl/%,$(REVB_SRC)/rtl/%,$(RTL_FILES))" synth
 
-# The start is a copy of the frozen final database, with the frozen flow's
-# views, floorplan files and extraction beside it.
-$(REVB_FLOW)/5_start.odb: $(FLOW_DIR)/6_final.odb
+# Release 1.1's netlist, synthesized again in a folder of its own; synthesis
+# repeats, and the archive holds its SHA-256.
+ifneq ($(SYNTH_DIR),$(REVB_OLD_SYNTH))
+$(REVB_OLD_SYNTH)/$(DESIGN).v: FORCE
+	$(MAKE) SYNTH_DIR=$(REVB_OLD_SYNTH) FLOW_DIR=$(REVB_DIR)/flow_1.1 synth
+	flow/archive_check.sh $(ARCHIVE)/SHA256SUMS $(DESIGN).v=$@
+endif
+
+# ARCHIVE
+# Release 1.1's signed-off final database with the floorplan files that the
+# ECO, the hand-off and the own checks read. release-archive writes it from a
+# build of release 1.1, and archive-check compares a build with it.
+release-archive: $(FLOW_DIR)/6_final.odb $(SYNTH_DIR)/$(DESIGN).v
+	flow/release_archive.sh $(ARCHIVE) $(FLOW_DIR) $(SYNTH_DIR)/$(DESIGN).v
+
+archive-check: $(REPORTS)/6_final_archive.rpt
+
+$(REPORTS)/6_final_archive.rpt: $(FLOW_DIR)/6_final.odb flow/archive_check.sh $(ARCHIVE)/SHA256SUMS
+	flow/archive_check.sh $(ARCHIVE)/SHA256SUMS 6_final.odb=$< macros.json=$(FLOW_DIR)/macros.json \
+	  outline.json=$(FLOW_DIR)/outline.json scan_chains.json=$(FLOW_DIR)/scan_chains.json > $@
+
+$(REVB_STAMPS)/start.sum: FORCE
+	$(call stamp,$(ARCHIVE_FILES) flow/views.py flow/archive_check.sh,SRAM_LEF SRAM_LIB)
+
+$(REVB_FLOW)/5_start.odb: $(REVB_STAMPS)/start.sum
 	@mkdir -p $(REVB_FLOW)
-	rm -rf $(REVB_FLOW)/views
-	cp -r $(VIEWS) $(FLOW_DIR)/macros.json $(FLOW_DIR)/outline.json $(FLOW_DIR)/scan_chains.json $(REVB_FLOW)/
-	cp $(SPEF_SS) $(REVB_FLOW)/5_start_ss.spef
-	cp $(SPEF_FF) $(REVB_FLOW)/5_start_ff.spef
-	cp $< $@
+	xz -d -c $(ARCHIVE)/6_final.odb.xz > $@.new
+	flow/archive_check.sh $(ARCHIVE)/SHA256SUMS 6_final.odb=$@.new
+	cp $(ARCHIVE)/macros.json $(ARCHIVE)/outline.json $(ARCHIVE)/scan_chains.json $(REVB_FLOW)/
+	python3 flow/views.py --out $(REVB_FLOW)/views
+	mv $@.new $@
 
-REVB_ECO_SCRIPTS := flow/revb_eco.sh flow/revb_insert.py flow/netlist.py flow/revb_repair.tcl flow/revb_estimate.tcl \
-  flow/revb_spef.py flow/eco_guides.py \
-  flow/eco_route.sh flow/eco_route.tcl flow/eco_wires.py flow/route_fences.tcl flow/finish_rcx.tcl \
+# The start's extraction, each corner in a session of its own. It repeats
+# release 1.1's byte for byte but for the SPEF's date line.
+$(REVB_STAMPS)/start_rcx.sum: FORCE | $(REVB_FLOW)/5_start.odb
+	$(call stamp,$(REVB_FLOW)/5_start.odb flow/finish_rcx.tcl,RCX_MAX RCX_MIN REVB_THREADS)
+
+$(REVB_FLOW)/5_start_%.spef: $(REVB_STAMPS)/start_rcx.sum
+	@mkdir -p $(REVB_FLOW)/logs
+	FLOW_DIR=$(REVB_FLOW) RCX_STAGE=5_start CORNER=$* RCX_RULES=$(if $(filter ff,$*),$(RCX_MIN),$(RCX_MAX)) SPEF=$@ \
+	  THREADS=$(REVB_THREADS) openroad -no_init -no_splash -threads $(REVB_THREADS) -exit \
+	  -log $(REVB_FLOW)/logs/5_start_rcx_$*.log flow/finish_rcx.tcl
+
+# ECO STEPS
+# Each step of flow/revb_eco.sh is a target with a content stamp of its own:
+# the insertion with round 0's repair, the judgement at global route, round
+# 0's route, and each later round's extraction, repair and route. A stopped
+# run resumes at the first step whose inputs' content changed. Rounds after
+# one with nothing to repair pass their input on in seconds.
+REVB_STEP_SETTINGS := $(ECO_SETTINGS) REVB_CONGESTION_ROUNDS REVB_THREADS
+REVB_ROUTE_SCRIPTS := flow/eco_guides.py flow/eco_route.sh flow/eco_route.tcl flow/eco_wires.py flow/route_fences.tcl \
   flow/route_trunks.py flow/wire_type.tcl flow/dfm_table.py $(BACK_END_SCRIPTS)
+REVB_ROUNDS := $(shell seq 1 $(ECO_ROUNDS))
 
-$(REVB_STAMPS)/eco.sum: FORCE
-	$(call stamp,$(REVB_ECO_SCRIPTS),$(ECO_SETTINGS) REVB_CONGESTION_ROUNDS)
+# A step: NAME, INPUTS, SCRIPTS, ARGUMENTS
+define revb_step
+$(REVB_STAMPS)/$(1).sum: FORCE | $(2)
+	$$(call stamp,flow/revb_eco.sh $(3) $(2),$(REVB_STEP_SETTINGS))
 
-# A new ECO result takes the finish with it, because the finish below is run
-# with the ECO's outputs taken as they are (make -o).
-$(REVB_FLOW)/5_eco.odb: $(REVB_STAMPS)/eco.sum $(REVB_FLOW)/5_start.odb $(REVB_SYNTH)/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).v
-	rm -f $(REVB_FLOW)/6_final.*
-	FLOW_DIR=$(REVB_FLOW) REVB_OLD_NETLIST=$(SYNTH_DIR)/$(DESIGN).v REVB_NEW_NETLIST=$(REVB_SYNTH)/$(DESIGN).v \
-	  flow/revb_eco.sh 2>&1 | tee $(REVB_DIR)/5_eco.log
-	flow/eco_check.sh $(REVB_FLOW)/reports/5_eco.rpt > $(REVB_FLOW)/reports/5_eco_clean.rpt
+$(REVB_STEPS)/$(1).done: $(REVB_STAMPS)/$(1).sum
+	@mkdir -p $(REVB_FLOW)/logs
+	FLOW_DIR=$(REVB_FLOW) THREADS=$(REVB_THREADS) REVB_OLD_NETLIST=$(REVB_OLD_SYNTH)/$(DESIGN).v \
+	  REVB_NEW_NETLIST=$(REVB_SYNTH)/$(DESIGN).v flow/revb_eco.sh $(4) 2>&1 | tee $(REVB_FLOW)/logs/5_step_$(1).log
+endef
+
+$(eval $(call revb_step,insert,$(REVB_FLOW)/5_start.odb $(REVB_OLD_SYNTH)/$(DESIGN).v $(REVB_SYNTH)/$(DESIGN).v,\
+  flow/revb_insert.py flow/netlist.py flow/revb_repair.tcl $(BACK_END_SCRIPTS),insert))
+$(eval $(call revb_step,judge,$(REVB_STEPS)/insert.done $(REVB_FLOW)/5_start_ss.spef $(REVB_FLOW)/5_start_ff.spef,\
+  flow/revb_estimate.tcl flow/revb_spef.py $(BACK_END_SCRIPTS),judge))
+$(eval $(call revb_step,route0,$(REVB_STEPS)/insert.done $(REVB_STEPS)/judge.done,$(REVB_ROUTE_SCRIPTS),route 0))
+$(foreach round,$(REVB_ROUNDS),\
+  $(eval $(call revb_step,rcx$(round),$(REVB_STEPS)/route$(shell expr $(round) - 1).done,flow/finish_rcx.tcl,rcx $(round)))\
+  $(eval $(call revb_step,repair$(round),$(REVB_STEPS)/rcx$(round).done,flow/revb_repair.tcl $(BACK_END_SCRIPTS),repair $(round)))\
+  $(eval $(call revb_step,route$(round),$(REVB_STEPS)/rcx$(round).done $(REVB_STEPS)/repair$(round).done,$(REVB_ROUTE_SCRIPTS),route $(round))))
+$(eval $(call revb_step,result,$(REVB_STEPS)/route$(ECO_ROUNDS).done,,result))
+
+$(REVB_FLOW)/5_eco.odb: $(REVB_STEPS)/result.done ;
+
+# A new ECO result takes the finish with it (the result step deletes
+# 6_final.*), because the finish below is run with the ECO's outputs taken as
+# they are (make -o).
+$(REVB_FLOW)/reports/5_eco_clean.rpt: flow/eco_check.sh $(REVB_STEPS)/result.done
+	flow/eco_check.sh $(REVB_FLOW)/reports/5_eco.rpt > $@
 
 # The removed cells' names for the sign-off's [frozen] table, committed as
 # signoff/nerine_ccs_revb_removed.toml.
 .PHONY: revb-frozen
-revb-frozen: $(REVB_FLOW)/5_eco.odb
+revb-frozen: $(REVB_FLOW)/reports/5_eco_clean.rpt
 	python3 flow/revb_frozen.py $(REVB_FLOW)/reports/revb_removed.txt signoff/nerine_ccs_revb_removed.toml
 
-revb: $(REVB_FLOW)/5_eco.odb
-	$(MAKE) FLOW_DIR=$(REVB_FLOW) HANDOFF_DIR=$(REVB_DIR)/handoff -o $(REVB_FLOW)/5_eco.odb \
+revb: $(REVB_FLOW)/reports/5_eco_clean.rpt
+	$(MAKE) FLOW_DIR=$(REVB_FLOW) THREADS=$(REVB_THREADS) HANDOFF_DIR=$(REVB_DIR)/handoff -o $(REVB_FLOW)/5_eco.odb \
 	  -o $(REVB_FLOW)/reports/5_eco_clean.rpt finish handoff
 endif
 
 # SIGN-OFF
 
-# The sign-off command, then the scan, four-state, DFM and floorplan checks
-# on each final database: release 1.1, then revision B. Release 1.1's
-# sign-off runs beside revision B's ECO, which reads release 1.1's final
-# database and writes only under build/revb; its output is in
-# build/signoff/release.log. Summaries in build/signoff/summary.txt and
-# build/signoff/revb/summary.txt. SIGNOFF_ARGS passes options to both
-# sign-off runs, REVB_SIGNOFF_ARGS (when set) to revision B's alone, such as
-# --record for its first run.
-signoff: finish handoff
+# Release 1.1's rebuild with its sign-off, and revision B's ECO from the
+# archive with its sign-off, side by side: the sign-off command, then the
+# scan, four-state, DFM and floorplan checks on each final database. Output
+# in build/signoff/release.log and build/signoff/revb.log, summaries in
+# build/signoff/summary.txt and build/signoff/revb/summary.txt. SIGNOFF_ARGS
+# passes options to both sign-off runs, REVB_SIGNOFF_ARGS (when set) to
+# revision B's alone, such as --record for its first run.
+.PHONY: signoff-release signoff-revb
+signoff:
 	@mkdir -p build/signoff
 	status=0; \
-	tests/run_signoff.sh > build/signoff/release.log 2>&1 & release=$$!; \
-	$(MAKE) revb || status=1; \
+	$(MAKE) signoff-release > build/signoff/release.log 2>&1 & release=$$!; \
+	$(MAKE) signoff-revb 2>&1 | tee build/signoff/revb.log || status=1; \
 	wait $$release || status=1; \
-	cat build/signoff/release.log; \
-	SIGNOFF_ARGS="$${REVB_SIGNOFF_ARGS-$${SIGNOFF_ARGS:-}}" \
-	SIGNOFF_CONFIG=signoff/nerine_ccs_revb.toml SIGNOFF_OUT=build/signoff/revb FLOW_DIR=$(REVB_FLOW) \
-	  HANDOFF_DIR=$(REVB_DIR)/handoff RTL_DIR=$(REVB_SRC)/rtl tests/run_signoff.sh || status=1; \
+	tail -n 20 build/signoff/release.log; \
 	exit $$status
 
-.PHONY: signoff-revb
+signoff-release: finish handoff archive-check
+	tests/run_signoff.sh
+
 signoff-revb: revb
+	SIGNOFF_ARGS="$${REVB_SIGNOFF_ARGS-$${SIGNOFF_ARGS:-}}" \
 	SIGNOFF_CONFIG=signoff/nerine_ccs_revb.toml SIGNOFF_OUT=build/signoff/revb FLOW_DIR=$(REVB_FLOW) \
 	  HANDOFF_DIR=$(REVB_DIR)/handoff RTL_DIR=$(REVB_SRC)/rtl tests/run_signoff.sh
 

@@ -15,6 +15,8 @@ export DONT_USE_CELLS := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*
 export TIE_CELL      := sky130_fd_sc_hd__conb_1
 export TAP_CELL      := sky130_fd_sc_hd__tapvpwrvgnd_1
 export THREADS       := 8
+# Revision B's ECO runs beside release 1.1's rebuild, in the cores that it leaves.
+export REVB_THREADS  := 7
 
 # SYNTHESIS
 export DESIGN        := nerine_ccs

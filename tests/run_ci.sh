@@ -34,6 +34,9 @@ mkdir -p build/signoff
 step model python3 -m pytest -q -p no:cacheprovider model/test_model.py
 step fourstate tests/fourstate/run.sh
 step wire_type make check-wire-type
+step archive tests/cases/archive_bad/run.sh
+step archive_sums flow/archive_check.sh release/1.1/SHA256SUMS 6_final.odb.xz=release/1.1/6_final.odb.xz \
+    macros.json=release/1.1/macros.json outline.json=release/1.1/outline.json scan_chains.json=release/1.1/scan_chains.json
 step function signoff_step signoff/nerine_ccs.toml build/signoff/function --only lock,design,bench,coverage,mutants
 
 # REVISION B

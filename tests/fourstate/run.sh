@@ -43,10 +43,10 @@ done
 
 if [ -n "$netlist" ]; then
     [ -f "$netlist" ] || fail "netlist $netlist not found"
-    work=build/fourstate/runs/netlist_$(basename "$netlist" .v)
+    work=build/fourstate/runs/netlist_$(realpath -s -m --relative-to=. "$netlist" | tr / _ | sed "s/\.v$//")
 else
     [ -d "$rtl_dir" ] || fail "RTL directory $rtl_dir not found"
-    work=build/fourstate/runs/rtl_$(basename "$rtl_dir")
+    work=build/fourstate/runs/rtl_$(realpath -s -m --relative-to=. "$rtl_dir" | tr / _)
 fi
 case ${netlist:-$rtl_dir} in
     $(realpath -m build/fourstate/runs)/*) fail "inputs must not lie under build/fourstate/runs" ;;

@@ -27,7 +27,8 @@ done
 [ -f "$design" ] || fail "$design not found"
 [ -f "$chains" ] || fail "chain list $chains not found"
 
-name=$(basename "$(dirname "$design")")_$(basename "$design")
+# Named by the whole path, so that two designs can be checked side by side.
+name=$(realpath -s -m --relative-to=. "$design" | tr / _)
 work=build/scan/runs/${name%.*}
 case $design in
     $(realpath -m build/scan/runs)/*) fail "inputs must not lie under build/scan/runs" ;;
