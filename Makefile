@@ -440,8 +440,8 @@ $(REVB_STAMPS)/start_rcx.sum: FORCE | $(REVB_FLOW)/5_start.odb
 
 $(REVB_FLOW)/5_start_%.spef: $(REVB_STAMPS)/start_rcx.sum
 	@mkdir -p $(REVB_FLOW)/logs
-	FLOW_DIR=$(REVB_FLOW) RCX_STAGE=5_start CORNER=$* RCX_RULES=$(if $(filter ff,$*),$(RCX_MIN),$(RCX_MAX)) SPEF=$@ \
-	  THREADS=$(REVB_THREADS) openroad -no_init -no_splash -threads $(REVB_THREADS) -exit \
+	$(REVB_ENV) RCX_STAGE=5_start CORNER=$* RCX_RULES=$(if $(filter ff,$*),$(RCX_MIN),$(RCX_MAX)) SPEF=$@ \
+	  openroad -no_init -no_splash -threads $(REVB_THREADS) -exit \
 	  -log $(REVB_FLOW)/logs/5_start_rcx_$*.log flow/finish_rcx.tcl
 
 # ECO STEPS
@@ -454,6 +454,8 @@ REVB_STEP_SETTINGS := $(ECO_SETTINGS) REVB_CONGESTION_ROUNDS REVB_THREADS
 REVB_ROUTE_SCRIPTS := flow/eco_guides.py flow/eco_route.sh flow/eco_route.tcl flow/eco_wires.py flow/route_fences.tcl \
   flow/route_trunks.py flow/wire_type.tcl flow/dfm_table.py $(BACK_END_SCRIPTS)
 REVB_ROUNDS := $(shell seq 1 $(ECO_ROUNDS))
+REVB_ENV := FLOW_DIR=$(REVB_FLOW) THREADS=$(REVB_THREADS) SRAM_LEF_VIEW=$(REVB_FLOW)/views/$(notdir $(SRAM_LEF)) \
+  SRAM_LIB_VIEW=$(REVB_FLOW)/views/$(notdir $(SRAM_LIB))
 
 # A step: NAME, INPUTS, SCRIPTS, ARGUMENTS
 define revb_step
@@ -462,8 +464,8 @@ $(REVB_STAMPS)/$(1).sum: FORCE | $(2)
 
 $(REVB_STEPS)/$(1).done: $(REVB_STAMPS)/$(1).sum
 	@mkdir -p $(REVB_FLOW)/logs
-	FLOW_DIR=$(REVB_FLOW) THREADS=$(REVB_THREADS) REVB_OLD_NETLIST=$(REVB_OLD_SYNTH)/$(DESIGN).v \
-	  REVB_NEW_NETLIST=$(REVB_SYNTH)/$(DESIGN).v flow/revb_eco.sh $(4) 2>&1 | tee $(REVB_FLOW)/logs/5_step_$(1).log
+	$(REVB_ENV) REVB_OLD_NETLIST=$(REVB_OLD_SYNTH)/$(DESIGN).v REVB_NEW_NETLIST=$(REVB_SYNTH)/$(DESIGN).v \
+	  flow/revb_eco.sh $(4) 2>&1 | tee $(REVB_FLOW)/logs/5_step_$(1).log
 endef
 
 $(eval $(call revb_step,insert,$(REVB_FLOW)/5_start.odb $(REVB_OLD_SYNTH)/$(DESIGN).v $(REVB_SYNTH)/$(DESIGN).v,\

@@ -9,6 +9,11 @@ synth = "build/synth/nerine_ccs.v"
 odb = "$layout.odb"
 gds = "$layout.gds"
 
+# The SRAM's run-time LEF, with antenna gate areas (flow/views.py)
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
 # HAND-OFF VIEWS
 # Committed copies of the abstract and the Liberty views; make handoff rebuilds them from the
 # final database.

@@ -8,10 +8,6 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
 [[timing.macro_pin]]
 name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
 reason = "the SRAM's Liberty sets 0.04 ns on its address and mask pins, which no cell meets; the SDC holds them to the block limit of 1.0 ns"

@@ -11,9 +11,14 @@ synth = "build/revb/synth/nerine_ccs.v"
 odb = "$layout.odb"
 gds = "$layout.gds"
 
+# The SRAM's run-time LEF, with antenna gate areas (flow/views.py)
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/revb/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
 # FROZEN DESIGN
-# Revision B is an ECO on release 1.1's final database (5_start.odb is a copy
-# of it). The removed cells are listed in nerine_ccs_revb_removed.toml.
+# Revision B is an ECO on release 1.1's final database (5_start.odb is unpacked
+# from release/1.1). The removed cells are listed in nerine_ccs_revb_removed.toml.
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
