@@ -469,7 +469,7 @@ $(REVB_STEPS)/$(1).done: $(REVB_STAMPS)/$(1).sum
 endef
 
 $(eval $(call revb_step,insert,$(REVB_FLOW)/5_start.odb $(REVB_OLD_SYNTH)/$(DESIGN).v $(REVB_SYNTH)/$(DESIGN).v,\
-  flow/revb_insert.py flow/netlist.py flow/revb_repair.tcl $(BACK_END_SCRIPTS),insert))
+  flow/revb_insert.py flow/netlist.py flow/revb_repair.tcl flow/revb_groute.tcl $(BACK_END_SCRIPTS),insert))
 $(eval $(call revb_step,judge,$(REVB_STEPS)/insert.done $(REVB_FLOW)/5_start_ss.spef $(REVB_FLOW)/5_start_ff.spef,\
   flow/revb_estimate.tcl flow/revb_spef.py $(BACK_END_SCRIPTS),judge))
 $(eval $(call revb_step,route0,$(REVB_STEPS)/insert.done $(REVB_STEPS)/judge.done,$(REVB_ROUTE_SCRIPTS),route 0))

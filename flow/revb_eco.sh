@@ -85,6 +85,22 @@ insert)
     echo "nets routed again, insertion and repair: $(wc -l < "$reports/5_revb_0_nets.txt")"
   } > "$reports/5_revb_0_repair.new"
   mv "$reports/5_revb_0_repair.new" "$reports/5_revb_0_repair.rpt"
+
+  # No overflow on the guides of the first detailed route.
+  STAGE=5_revb_0_repair openroad -no_init -no_splash -threads "$THREADS" -exit -log "$logs/5_revb_0_groute.log" \
+    "$flow/revb_groute.tcl"
+  overflow=$(awk '/GRT-0096/ {table = 1} table && $1 == "Total" {print $NF; exit}' "$logs/5_revb_0_groute.log")
+  routed=$(sed -n 's/.*GRT-0014\] Routed nets: \([0-9]*\)/\1/p' "$logs/5_revb_0_groute.log" | tail -1)
+  if [ -z "$overflow" ] || [ -z "$routed" ]; then
+    echo "[ERROR FLW-0135] no congestion table or routed net count in $logs/5_revb_0_groute.log" >&2
+    exit 1
+  fi
+  echo "global route of the repaired database in a session of its own: $routed nets, overflow $overflow" \
+    | tee -a "$reports/5_revb_0_repair.rpt"
+  if [ "$overflow" -ne 0 ]; then
+    echo "[ERROR FLW-0136] global route overflow $overflow before round 0's detailed route; see $reports/5_revb_0_repair_congestion.rpt" >&2
+    exit 1
+  fi
   finish_step active 5_revb_0_repair "$FLOW_DIR/5_revb_0_repair.odb" "$reports/5_revb_0_nets.txt"
   ;;
 
