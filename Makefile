@@ -477,7 +477,20 @@ $(foreach round,$(REVB_ROUNDS),\
   $(eval $(call revb_step,rcx$(round),$(REVB_STEPS)/route$(shell expr $(round) - 1).done,flow/finish_rcx.tcl,rcx $(round)))\
   $(eval $(call revb_step,repair$(round),$(REVB_STEPS)/rcx$(round).done,flow/revb_repair.tcl $(BACK_END_SCRIPTS),repair $(round)))\
   $(eval $(call revb_step,route$(round),$(REVB_STEPS)/rcx$(round).done $(REVB_STEPS)/repair$(round).done,$(REVB_ROUTE_SCRIPTS),route $(round))))
-$(eval $(call revb_step,result,$(REVB_STEPS)/route$(ECO_ROUNDS).done,,result))
+
+# A last round routes again only the nets at the markers that the last
+# repair round's route left (flow/revb_markers.sh); with none it passes the
+# database on.
+REVB_MARKER_ROUND := $(shell expr $(ECO_ROUNDS) + 1)
+
+$(REVB_STAMPS)/markers.sum: FORCE | $(REVB_STEPS)/route$(ECO_ROUNDS).done
+	$(call stamp,flow/revb_eco.sh flow/revb_markers.sh flow/revb_markers.tcl $(REVB_ROUTE_SCRIPTS) \
+	  $(REVB_STEPS)/route$(ECO_ROUNDS).done,$(REVB_STEP_SETTINGS))
+
+$(REVB_STEPS)/route$(REVB_MARKER_ROUND).done: $(REVB_STAMPS)/markers.sum
+	$(REVB_ENV) flow/revb_markers.sh 2>&1 | tee $(REVB_FLOW)/logs/5_step_markers.log
+
+$(eval $(call revb_step,result,$(REVB_STEPS)/route$(REVB_MARKER_ROUND).done,,result))
 
 $(REVB_FLOW)/5_eco.odb: $(REVB_STEPS)/result.done ;
 
@@ -496,6 +509,18 @@ revb-frozen: $(REVB_FLOW)/reports/5_eco_clean.rpt
 revb: $(REVB_FLOW)/reports/5_eco_clean.rpt
 	$(MAKE) FLOW_DIR=$(REVB_FLOW) THREADS=$(REVB_THREADS) HANDOFF_DIR=$(REVB_DIR)/handoff -o $(REVB_FLOW)/5_eco.odb \
 	  -o $(REVB_FLOW)/reports/5_eco_clean.rpt finish handoff
+
+# Revision B's Liberty views, committed in handoff/revb (its LEF is release
+# 1.1's), and its DFM table, committed as doc/dfm_table_revb.rst.
+.PHONY: revb-handoff-update revb-dfm-table
+revb-handoff-update:
+	@mkdir -p handoff/revb
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(REVB_DIR)/handoff/$(DESIGN)_$(corner).lib) handoff/revb/
+
+revb-dfm-table:
+	@test -n "$(RUN)" || { echo "revb-dfm-table: name the run, for example RUN=r29" >&2; exit 1; }
+	$(OPENROAD_PY) flow/dfm_table.py $(REVB_FLOW)/6_final.odb --run $(RUN) --record --out doc/dfm_table_revb.rst \
+	  --json $(REVB_FLOW)/dfm_table.json 2>&1 | tee $(REVB_FLOW)/logs/dfm_table.log
 endif
 
 # SIGN-OFF
