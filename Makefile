@@ -506,16 +506,20 @@ $(REVB_FLOW)/reports/5_eco_clean.rpt: flow/eco_check.sh $(REVB_STEPS)/result.don
 revb-frozen: $(REVB_FLOW)/reports/5_eco_clean.rpt
 	python3 flow/revb_frozen.py $(REVB_FLOW)/reports/revb_removed.txt signoff/nerine_ccs_revb_removed.toml
 
+# Revision B keeps release 1.1's abstract: its LEF must equal the committed
+# one in all but the first line, which names the database it came from.
 revb: $(REVB_FLOW)/reports/5_eco_clean.rpt
 	$(MAKE) FLOW_DIR=$(REVB_FLOW) THREADS=$(REVB_THREADS) HANDOFF_DIR=$(REVB_DIR)/handoff -o $(REVB_FLOW)/5_eco.odb \
 	  -o $(REVB_FLOW)/reports/5_eco_clean.rpt finish handoff
+	flow/lef_check.sh handoff/$(DESIGN).lef $(REVB_DIR)/handoff/$(DESIGN).lef
 
-# Revision B's Liberty views, committed in handoff/revb (its LEF is release
-# 1.1's), and its DFM table, committed as doc/dfm_table_revb.rst.
+# Revision B's LEF and Liberty views, committed in handoff/revb, and its DFM
+# table, committed as doc/dfm_table_revb.rst.
 .PHONY: revb-handoff-update revb-dfm-table
 revb-handoff-update:
 	@mkdir -p handoff/revb
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(REVB_DIR)/handoff/$(DESIGN)_$(corner).lib) handoff/revb/
+	cp $(REVB_DIR)/handoff/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(REVB_DIR)/handoff/$(DESIGN)_$(corner).lib) \
+	  handoff/revb/
 
 revb-dfm-table:
 	@test -n "$(RUN)" || { echo "revb-dfm-table: name the run, for example RUN=r29" >&2; exit 1; }

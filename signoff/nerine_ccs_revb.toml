@@ -62,10 +62,15 @@ max = 6500
 
 # HAND-OFF VIEWS
 # Revision B changes no port, pin or blockage, so its abstract is release
-# 1.1's.
+# 1.1's but for the first line, which names the database it was written from
+# (make revb checks the rest against handoff/nerine_ccs.lef).
 [[rebuilt]]
-committed = "handoff/nerine_ccs.lef"
+committed = "handoff/revb/nerine_ccs.lef"
 built = "build/revb/handoff/nerine_ccs.lef"
+
+[[rebuilt]]
+committed = "handoff/revb/nerine_ccs_*.lib"
+built = "build/revb/handoff/nerine_ccs_*.lib"
 
 # FAULTS
 # Each build patches revision B's copy in build/revb/src, written by eco/sources.sh,
