@@ -509,7 +509,8 @@ class Check:
             if not drivers:
                 return None
             inst = drivers[0].getInst()
-            repeater = r"__(clk)?(buf|inv)\w*_\d+$|__dly" if inverters else r"__(clk)?buf_\d+$|__dly"
+            # Hold repair puts clkdlybuf4s cells on scan links too.
+            repeater = r"__(clk)?(dly)?(buf|inv)\w*_\d+$|__dly" if inverters else r"__(clk)?(dly)?buf(\d+s\d+)?_\d+$|__dly"
             if not re.search(repeater, inst.getMaster().getName()):
                 return inst
             net = next(i.getNet() for i in inst.getITerms() if i.isInputSignal())
