@@ -171,8 +171,9 @@ quantizer and at the rescale.
      - Revision B rounds half to even at both points.
      - Quantizer ties in the ``arith`` run of the revision B bench (every e, q even and odd,
        both signs, 63.5, 62.5 and -63.5), the model test of the mean rounding offset on random
-       frames under both rules, and ``equiv`` in revision B's sign-off run (passed with
-       ``--only`` on r27's round 2 database; the whole run has not ended)
+       frames under both rules, the six rounding faults of ``signoff/nerine_ccs_revb.toml``
+       (each caught by the arithmetic run), and ``equiv`` in revision B's sign-off run (r29,
+       passed)
    * - DR18
      - The ECO's repair rounds work at ss and ff. A rerouted register output that also carries
        the scan link to the next flip-flop can need a hold buffer, and legalizing a new or
@@ -183,9 +184,10 @@ quantizer and at the rescale.
      - Every start cell is fixed before legalization, and repair is limited to the new cells
        and the changed nets. The goals hold an allowance for repair buffers, set before the
        first run.
-     - ``frozen`` (cells_moved 0) and ``goals`` in revision B's sign-off run. Run so far only
-       with ``--only`` on r27's round 2 database, where ``frozen`` passed with cells moved 0
-       and resized 0 (``runs/r25_revb.rst``); the whole run has not ended
+     - ``frozen`` (cells_moved 0) and ``goals`` in revision B's sign-off run: r29 passed both
+       with cells moved 0, resized 0, added 2,754 and nets rerouted 5,682
+       (``runs/r29_release_1_2.rst``). Its hold repair put 8 delay buffers on lane 3's scan
+       links, which the shift simulation passed through
    * - DR19
      - Flat synthesis shares cells whose inputs are equal. A term shared between lanes appears
        in all four lanes' cones, so inserting each cone at its lane adds three extra copies,
@@ -195,7 +197,8 @@ quantizer and at the rescale.
        once, placed between the lanes and counted once.
      - The ECO's netlist difference report ``build/revb/flow/reports/revb_diff.rpt`` (cells
        removed and added for the quantizer, each of the four lanes and any shared term; no
-       shared term in r27 and r28), and ``goals`` in revision B's sign-off run
+       shared term in r27, r28 and r29), and ``goals`` in revision B's sign-off run (r29,
+       passed)
 
 The same round checked these and found them to close: arithmetic widths (24-bit
 coefficients, 17-bit lane sum), same-word merging, one frame in four cycles, the SRAM's

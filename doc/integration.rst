@@ -244,17 +244,47 @@ inactive while ``scan_en`` is high.
 Revision B
 ----------
 
-Revision B rounds half to even at the quantizer and at each lane's rescale, where release 1.1
-rounds half up (Rounding in the interface specification). Its ports, pin order, registers,
-latency, rates, resets and scan chains are release 1.1's, so nothing changes for software or
-for the channel processor except the value of a sample whose rounding met a tie.
+Revision B (release 1.2) rounds half to even at the quantizer and at each lane's rescale,
+where release 1.1 rounds half up (Rounding in the interface specification). Its ports, pin
+order, registers, latency, rates, resets and scan chains are release 1.1's, so nothing changes
+for software or for the channel processor except the value of a sample whose rounding met a
+tie.
 
-It is built as an ECO on release 1.1's final database (``make revb``, see the plan's section
-Revision B), and its views are written to ``build/revb/handoff/`` by the same make rules. The
-abstract must equal release 1.1's committed ``handoff/nerine_ccs.lef`` (its sign-off
-configuration checks that), so a chip floorplanned with release 1.1 takes revision B without
-a change. Its Liberty views, SPEF, netlists and GDS are its own. No revision B sign-off run
-has ended yet, so its views have not been delivered and the figures below are release 1.1's.
+It is built as an ECO on release 1.1's signed-off final database (``make revb``, see the
+plan's section Revision B), and its views are written to ``build/revb/handoff/`` by the same
+make rules and committed in ``handoff/revb/``. For an integrator who has release 1.1 in place,
+1.2 changes this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - From 1.1 to 1.2
+   * - LEF abstract
+     - No change: the same size, pins, obstructions and antenna areas. The file differs only in
+       its first line, which names the database it was written from, so a chip floorplanned
+       with 1.1 takes 1.2 as it is.
+   * - Liberty views
+     - New files, ``handoff/revb/nerine_ccs_{ss,tt,ff}.lib``. Arcs move by up to 0.13 ns at
+       ss, most at ``rec_data`` outputs, whose register wires were routed again, and the area
+       grows by 2,158 um2. The clock tree is release 1.1's, and the clock latencies and port
+       skew below moved by at most 6 ps.
+   * - Netlists, SPEF, GDS
+     - New. 2,318 cells of the old rounding cones are removed and 2,754 added, and no other
+       cell moves or changes size (the ``frozen`` and ``goals`` checks of its sign-off run).
+       40,450 placed cells, 45.74% utilization.
+   * - Scan
+     - The same eight chains in the same order, so shift patterns and the chain lengths are
+       unchanged. Capture patterns must be generated again for the new cones.
+   * - Power and IR drop
+     - 123.7 mW on the sustained workload (1.1: 123.4 mW), with the same worst drop; both are
+       estimates, with the SRAMs at 4 mW.
+
+The measured figures below are release 1.1's. Revision B's, from run r29 (sign-off at 7839b06), are in the
+README's target table and in ``doc/dfm_table_revb.rst``: setup +0.231 ns at ss on the same
+path as 1.1, hold +0.048 ns at ff, shift setup +7.06 ns, clock latency ``clk_sample``
+5.848 ns at ss, port skew 0.339 ns (``clk_sample``) and 0.363 ns (``clk_fabric``) at ss.
 
 Measured figures
 ----------------

@@ -435,8 +435,14 @@ Cones
    between lanes is built once, placed between them and counted once.
 
 ECO script
-   ``make revb`` runs ``flow/revb_eco.sh`` on a copy of release 1.1's final database and then
-   the frozen flow's finish and hand-off in ``build/revb``. The script works in this order:
+   ``make revb`` runs ``flow/revb_eco.sh`` on release 1.1's final database and then the
+   frozen flow's finish and hand-off in ``build/revb``. The database is the signed-off one,
+   archived in ``release/1.1`` and checked against its SHA-256 when it is unpacked, so
+   revision B needs no build of release 1.1. Release 1.1's synthesized netlist is synthesized
+   again in a folder of its own and checked against the archive's record. Each step below is
+   a make target with its own content stamp (insertion with round 0's repair and global
+   route, judgement, round 0's route, and each later round's extraction, repair and route),
+   so a stopped run resumes at the step it stopped in. The script works in this order:
 
    * find each cone in both netlists and in the database, from the D pins of its endpoint
      registers back to register outputs, and remove the old cones' cells with their repair
@@ -458,6 +464,10 @@ ECO script
      a dont_touch load, so any new size of such a cell is taken back. On placement
      estimates the repair did not see the nets that the global route lays around the kept
      wires,
+   * route every net without wire globally again, in a session of its own, and stop unless
+     the overflow is 0. Its guides are the ones that round 0's detailed route follows. The
+     insertion's own rounds route several times in one session, and their overflow figures
+     did not match a fresh session's on the same database,
    * judge timing in both modes before any detailed route, with the changed nets on their
      global route estimate and every kept net on the start's extraction
      (``flow/revb_spef.py``; the global route estimate of kept nets is not their wire on a

@@ -1,5 +1,5 @@
 r25 to r28: release 1.1 rebuilt on a new machine, and revision B's ECO stage
-===========================================================================
+============================================================================
 
 The build folder of r23 and r24 was lost with the machine that held it, so release 1.1's final
 database, which revision B starts from, had to be built again. r25 is one ``make signoff`` on 8
@@ -7,7 +7,8 @@ threads from an empty build folder at b2fb135 (the untracked first versions of
 ``flow/netlist.py`` and ``flow/revb_insert.py`` beside it, which the release flow does not
 read). r26a to r26e are trials of revision B's ECO stage on copies of r25's databases. r27 and
 r28 are ``make signoff`` runs on r25's build folder, which sign off release 1.1 again and run
-revision B's ECO on its final database; r27 was stopped in revision B's repair rounds.
+revision B's ECO on its final database; r27 was stopped in revision B's repair rounds, and r28
+ended with the machine's time slot in round 2.
 
 r25: release 1.1 again
 ----------------------
@@ -353,7 +354,14 @@ Revision B's ECO (``build/revb/flow/reports/5_eco_rounds.txt``):
      nets, 667 kept nets with another wire
    round 1: extracted round 0 setup +0.380 ns, hold +0.048 ns; 37 pins over the slew limit,
      no start cell resized, 135 nets routed again
-   round 1 route: running at the time of writing (123 markers after its 10th iteration, 13:57)
+   round 1 route: 2,510 s, 2 markers left, 0 antenna nets, 471 kept nets with another wire
+     (round 1 in all 2,651 s)
+   round 2: 13 pins over the slew limit, no start cell resized, 10 nets routed again; its
+     route was in its stubborn-tiles iterations with 2 markers when the machine's time slot
+     ended at about 14:35, and r28 ended with it
+
+r28 gave no verdict for revision B. Its revision B stages ran again from the insertion in r29
+(``r29_release_1_2.rst``), from release 1.1's archived database.
 
 Bench and offset on release 1.1's rounding
 ------------------------------------------
@@ -372,10 +380,9 @@ mutants killed (20 of 20 in control), the survivors being release 1.1's two.
 What was not run
 ----------------
 
-* Revision B's whole sign-off run: r28 was in ECO round 1 at the time of writing, so revision
-  B has no final database, hand-off views, DFM table or own checks yet, and ``electrical``,
-  ``slack``, ``rebuilt`` (its LEF against release 1.1's), ``goals`` and ``record`` have not
-  been judged on its final layout. Its first sign-off is set to run with ``--record``.
+* Revision B's whole sign-off run: r28 ended in ECO round 2, so these runs gave revision B no
+  final database, hand-off views, DFM table or own checks. That is r29's
+  (``r29_release_1_2.rst``).
 * One ``make signoff`` from an empty build folder for both releases: the release build alone
   takes over five hours on this machine, so r27 and r28 ran on r25's build folder.
 * r23's databases are gone, so r25's stage databases were not compared with r23's byte for

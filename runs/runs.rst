@@ -389,16 +389,75 @@ detailed router's own count.
      - not counted
    * - r28
      - e9b3101, ``make signoff`` on r25's build folder
-     - release 1.1 signed off again (SIGNOFF PASS, 31 checks, own checks pass); revision B in
-       ECO round 1 at the time of writing
+     - release 1.1 signed off again (SIGNOFF PASS, 31 checks, own checks pass); revision B
+       ended with the machine's time slot in ECO round 2's route, without a verdict
      - +0.380 (revision B, extracted round 0)
      - not read
      - 0.000
      - +0.048 (revision B, extracted round 0)
-     - 4 in 4 tiles after insertion
-     - 90 markers after round 0's route
+     - 4 in 4 tiles after insertion (in the insertion's session; 0 in a session of its own, r29c)
+     - 90 markers after round 0's route, 2 after round 1's
      - not counted
      - not counted
+   * - r29
+     - 5ac5e37, ``make signoff`` from a clean clone on an empty build folder; revision B resumed
+       at 7120ef9 (marker round), signed off at 7839b06
+     - revision B: GDS and sign-off (SIGNOFF PASS, with frozen, equiv, goals, faults, rebuilt;
+       own checks pass; DFM table 10 of 10); release 1.1's rebuild in its main route at the
+       time of writing
+     - +0.231 (``req_data[8]`` to ``req_ready``)
+     - +0.746 (output to ``ahb_hrdata``)
+     - 0.000
+     - +0.048
+     - 0 in a session of its own before round 0's route
+     - 0 (router checker), 0 DRC
+     - 40,450
+     - 45.74%
+   * - r29a
+     - working tree after 345a953
+     - revision B's insertion on r28's start, kept wires taken off across overflowing tiles (trial)
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 12, 1, then 8 in the insertion's session; 8 in a session of its own
+     - not routed
+     - not counted
+     - trial
+   * - r29b
+     - working tree after 345a953
+     - as r29a, only local kept nets (trial)
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 12, then 12 (a stale report) in the insertion's session; 0 in a session of its own
+     - not routed
+     - not counted
+     - trial
+   * - r29c
+     - 345a953 scripts
+     - global route of r28's inserted and repaired databases in sessions of their own
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 0 on both (r28's insertion read 4)
+     - not routed
+     - not counted
+     - check
+   * - r30
+     - 49604ef, separate clone and build folder
+     - revision B's steps to round 0's route, stopped inside it and started again: make resumed
+       at round 0's route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read (before the global route step of 5ac5e37)
+     - stopped in round 0's route
+     - not counted
+     - restart shown
 
 The branch ``fixed-trunks`` was rebased onto main after r19b; the flow files of 6ddd6c4 and
 153f2ca are those of a0cade0 and b3b8d4c.
@@ -425,5 +484,7 @@ r22t and r22), ``r23_closure.rst`` (one ``make signoff`` at 30deffa from an empt
 folder: SIGNOFF PASS with every own check passing; and r24, the release run of 1.1),
 ``r25_revb.rst`` (release 1.1 rebuilt on a new machine as r25, revision B's ECO stage
 tried on its databases as r26a to r26e, the stopped ``make signoff`` r27 and the
-``make signoff`` r28 that signs off both).
+``make signoff`` r28 that signs off release 1.1 again), ``r29_release_1_2.rst`` (release 1.1's
+archive, revision B's ECO steps and the restart r30, the overflow before round 0's route with
+r29a to r29c, the marker round, and r29, which signs off release 1.2).
 ``signoff.csv`` holds the main figures as written by the sign-off command's ``--record``.

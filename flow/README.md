@@ -535,3 +535,25 @@ runs even after an earlier one fails, and the script exits non-zero if any faile
 Only SIGNOFF PASS counts as a pass for the first part. SIGNOFF OPEN exits 0 but is recorded as
 a failure, since pending items are not signed off. `summary.txt` lists each part with its result,
 its time and the commit.
+
+## Revision B
+
+`make revb` works in `build/revb/` and reads no build of release 1.1. It unpacks release 1.1's
+final database from `release/1.1` into `build/revb/flow/5_start.odb` and checks its SHA-256,
+extracts it at ss and ff, and synthesizes release 1.1's RTL again into `build/revb/synth_1.1`,
+which must hash to the archive's record. The ECO (`revb_eco.sh`) runs as make steps, each with
+a stamp in `build/revb/flow/stamps/` over its scripts, settings and the `.done` file of the step
+before it, and each writing `build/revb/flow/steps/STEP.done` with the SHA-256 of its outputs:
+
+| Step | Writes | Runs |
+|---|---|---|
+| `insert` | `5_revb_0_repair.odb` | `revb_insert.py`, round 0's repair on global route estimates (`revb_repair.tcl`), a global route in a session of its own (`revb_groute.tcl`), which must reach overflow 0 |
+| `judge` | `reports/5_revb_0_judge.rpt` | timing in both modes, changed nets estimated and kept nets extracted; stops on any failing row |
+| `route0` | `5_revb_0.odb` | guides, trunk route and detailed route of the changed nets |
+| `rcxN`, `repairN`, `routeN` | `5_revb_N.odb` | rounds 1 to `ECO_ROUNDS`; after a round with nothing to repair they pass the database on |
+| `route5` | `5_revb_5.odb` | the marker round (`revb_markers.sh`): new cells at any marker left get a site of padding and are legalized again, and their nets are routed again |
+| `result` | `5_eco.odb`, `reports/5_eco.rpt` | the last database, with a summary of the steps |
+
+The ECO runs on `REVB_THREADS` (7), beside release 1.1's rebuild on 8 in `make signoff`. A
+stopped run resumes at the step it stopped in. The finish and hand-off are the frozen flow's,
+and `flow/lef_check.sh` then compares revision B's LEF with release 1.1's committed one.
