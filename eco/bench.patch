@@ -2,7 +2,7 @@ diff --git a/tb/nerine_ccs_tb.sv b/tb/nerine_ccs_tb.sv
 index 95df6e1..6c9a260 100644
 --- a/tb/nerine_ccs_tb.sv
 +++ b/tb/nerine_ccs_tb.sv
-@@ -167,6 +167,7 @@ module nerine_ccs_tb;
+@@ -168,6 +168,7 @@ module nerine_ccs_tb;
    int before_write_empty = 0;
    int before_write_old = 0;
    int file_samples_checked = 0;
@@ -10,7 +10,7 @@ index 95df6e1..6c9a260 100644
    int holds_seen = 0;
    realtime last_return_time = -1.0e9;
  
-@@ -176,8 +177,10 @@ module nerine_ccs_tb;
+@@ -177,8 +178,10 @@ module nerine_ccs_tb;
    int measure_samples [LANES];
  
    // ARITHMETIC VECTORS
@@ -23,7 +23,7 @@ index 95df6e1..6c9a260 100644
    logic [35:0]  vector_weights [VECTOR_MATRICES*16];
    logic [7:0]   vector_rshift [VECTOR_MATRICES];
    logic [195:0] vector_frames [VECTOR_FRAMES];
-@@ -465,9 +468,11 @@ module nerine_ccs_tb;
+@@ -466,9 +469,11 @@ module nerine_ccs_tb;
                             i, edge_now, $signed(value), $signed(head.value), head.index, head.channel, head.accept_edge));
            if (head.has_file) begin
              file_samples_checked++;
@@ -36,7 +36,7 @@ index 95df6e1..6c9a260 100644
            end
          end
        end else begin
-@@ -1360,9 +1365,9 @@ module nerine_ccs_tb;
+@@ -1366,9 +1371,9 @@ module nerine_ccs_tb;
      int fd;
      names = '{"weights.hex", "rshift.hex", "frames.hex", "words.hex", "samples.hex"};
      foreach (names[i]) begin
@@ -48,7 +48,7 @@ index 95df6e1..6c9a260 100644
          return 1'b0;
        end
        $fclose(fd);
-@@ -1387,11 +1392,11 @@ module nerine_ccs_tb;
+@@ -1393,11 +1398,11 @@ module nerine_ccs_tb;
      for (int i = 0; i < VECTOR_FRAMES; i++) vector_frames[i] = {4'hf, 192'b0};
      for (int i = 0; i < VECTOR_MATRICES*VECTOR_FRAMES; i++) vector_words[i] = {4'hf, 32'b0};
      for (int i = 0; i < VECTOR_MATRICES*VECTOR_FRAMES*16; i++) vector_samples[i] = 16'hffff;
@@ -65,7 +65,7 @@ index 95df6e1..6c9a260 100644
      for (int i = 0; i < VECTOR_MATRICES; i++)
        if (vector_rshift[i] > 31) report::fail($sformatf("rshift.hex line %0d missing or above 31", i + 1));
      for (int i = 0; i < VECTOR_FRAMES; i++)
-@@ -1430,6 +1435,72 @@ module nerine_ccs_tb;
+@@ -1436,6 +1441,72 @@ module nerine_ccs_tb;
               VECTOR_MATRICES*VECTOR_FRAMES, VECTOR_MATRICES*VECTOR_FRAMES*16, mismatches);
    endfunction
  
@@ -138,7 +138,7 @@ index 95df6e1..6c9a260 100644
    // One LOAD and RUN: the frames are captured as indices 0.., then every channel of each is read.
    task automatic arith_pass(weight_set_t weights, int rshift, logic [191:0] frames [$], int matrix);
      bundle_t bundle;
-@@ -1469,6 +1540,7 @@ module nerine_ccs_tb;
+@@ -1475,6 +1546,7 @@ module nerine_ccs_tb;
      if (!vector_files_present()) return;
      check_vector_arithmetic();
      if (report::errors > 0) return;
@@ -146,7 +146,7 @@ index 95df6e1..6c9a260 100644
      power_on();
      for (int n = 0; n < VECTOR_FRAMES; n++) frames.push_back(vector_frames[n][191:0]);
      for (int m = 0; m < VECTOR_MATRICES; m++) begin
-@@ -1478,6 +1550,7 @@ module nerine_ccs_tb;
+@@ -1484,6 +1556,7 @@ module nerine_ccs_tb;
          report::fail($sformatf("matrix %0d: %0d samples compared with samples.hex, expected %0d", m,
                         file_samples_checked - checked, VECTOR_FRAMES*16));
      end
@@ -154,7 +154,7 @@ index 95df6e1..6c9a260 100644
  
      // extreme shifts and weights of the bench's own
      for (int pass = 0; pass < 4; pass++) begin
-@@ -2138,10 +2211,13 @@ module nerine_ccs_tb;
+@@ -2161,10 +2234,13 @@ module nerine_ccs_tb;
  
    initial begin : main
      real phases [6];

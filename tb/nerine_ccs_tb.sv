@@ -106,6 +106,7 @@ module nerine_ccs_tb;
   int          frames_since_entry = 0;
   int          cap_busy_until = 0;
   int          last_latch_edge = 0;
+  realtime     last_latch_time = -1.0e9;
   int          req_blocked_until = 0;
   bit          en_low_in_run = 1'b0;
   bit          load_armed = 1'b0;
@@ -543,6 +544,7 @@ module nerine_ccs_tb;
     word = arith::compress(active_weights, cap_data);
     store_write(index, word, edge_now + 10);
     last_latch_edge = edge_now + 10;
+    last_latch_time = $realtime + sample_period * 10.5;
     cap_busy_until = edge_now + 3;
     if (measure_start >= 0 && edge_now >= measure_start && edge_now < measure_start + measure_length)
       measure_frames++;
@@ -769,7 +771,7 @@ module nerine_ccs_tb;
         report::fail($sformatf("STATUS.STATE %b during a sample reset", state));
       // DRAIN ends only when every frame is written and every sample returned. STATE reaches the
       // bus through two clk_fabric stages, so STOPPED cannot be read until a full fabric cycle
-      // after the last sample edge.
+      // after the last write edge or the last sample edge.
       if ((state == STOPPED || state == LOAD) && !model_run && (exit_time - entry_time >= 100.0 || now - exit_time >= 100.0)) begin
         int due;
         due = 0;
@@ -780,6 +782,9 @@ module nerine_ccs_tb;
         else if (now - last_return_time <= FABRIC_PERIOD)
           report::fail($sformatf("STATUS.STATE %b at %0.1f ns, only %0.1f ns after the last sample was presented",
                                  state, now, now - last_return_time));
+        else if (now - last_latch_time <= FABRIC_PERIOD)
+          report::fail($sformatf("STATUS.STATE %b at %0.1f ns, less than a clk_fabric cycle after the last frame's write at edge %0d (%0.1f ns)",
+                                 state, now, last_latch_edge, last_latch_time));
       end
     end
     if (settled && mask[4]) begin
@@ -1192,6 +1197,7 @@ module nerine_ccs_tb;
     for (int i = 0; i < LANES; i++) expected[i].delete();
     rmw_plan.delete();
     last_latch_edge = 0;
+    last_latch_time = -1.0e9;
     if (model_run) leave_run();
     load_armed = 1'b0;
     set_enable(1'b0);
@@ -1707,6 +1713,23 @@ module nerine_ccs_tb;
     end
     if (loads_seen == 0) report::fail("ENABLE was never dropped while STATUS showed LOAD");
     if (holds_seen == 0) report::fail("no staging write was held by a load with ENABLE dropped");
+
+    // DRAIN with frames alone in flight
+    // The lanes are idle, so only the last frame's write can hold STOPPED back.
+    req_mode = REQ_OFF;
+    for (int round = 0; round < 4; round++) begin
+      wait_outputs_drained(100);
+      sample_cycles(round);
+      void'(push_op(OP_WRITE, CTRL, {19'b0, 5'd19, 7'b0, 1'b0}));
+      trace_states(STOPPED, 400, trace);
+      if (trace != "11 10 00")
+        report::fail($sformatf("STATUS.STATE went %s when ENABLE was cleared with frames alone in flight, expected 11 10 00",
+                               trace));
+      if (last_latch_time < exit_time)
+        report::fail("no frame was in flight when the drain began");
+      write_ctrl(1'b1, 19);
+      wait_run_entry(400, "enable frames-only restart");
+    end
 
     // DRAIN with a single lane in flight, each lane in turn
     cap_mode = CAP_OFF;
