@@ -525,6 +525,11 @@ revb-dfm-table:
 	@test -n "$(RUN)" || { echo "revb-dfm-table: name the run, for example RUN=r29" >&2; exit 1; }
 	$(OPENROAD_PY) flow/dfm_table.py $(REVB_FLOW)/6_final.odb --run $(RUN) --record --out doc/dfm_table_revb.rst \
 	  --json $(REVB_FLOW)/dfm_table.json 2>&1 | tee $(REVB_FLOW)/logs/dfm_table.log
+
+# The README's picture of revision B's final database.
+.PHONY: readme-picture
+readme-picture:
+	PICTURE_DB=$(REVB_FLOW)/6_final.odb PICTURE_PNG=runs/$(DESIGN)_revb_small.png $(OPENROAD) flow/readme_picture.tcl
 endif
 
 # SIGN-OFF

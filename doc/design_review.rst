@@ -210,3 +210,33 @@ tie at 8,191.5 gives 8,191 in both revisions, and the ties next to both limits a
 d = 16,381 and -16,383 differ between the revisions and stay in range), s <= 0, R = 0 and
 s >= 17, the stored word and the ports, the zero sample of an unwritten time index, the
 registers, scan and clock tree, padding, the met4 bands and the clock trunk layers.
+
+Open items
+----------
+
+These were found after the review and are not closed.
+
+* Mutant draw, default seed: two survivors that no port shows. A missing reset on lane 0's
+  first valid stage (``rtl/ccs_lane.sv`` line 38, ``read_valid`` never reset) is cleared by the
+  first clock edge inside any legal reset, because its input comes from registers held by that
+  reset. A constant bit of lane 2's crossbar select offset (``rtl/ccs_crossbar.sv`` line 46, bit
+  8 of the constant in ``bank_data[32*bank +: 32]``) is dropped by the simulator, which indexes
+  a 256-bit vector with 8 bits, so the mutated design simulates exactly as the original. The
+  bench failed at once on a copy that returns 0 for that out-of-range select.
+* Mutant draw, seed 2: mutant 6 survives on both revisions, and no port shows it. It inverts
+  ``(state == LOAD) && (step == STEP_REQUEST)`` in ``load_now`` (``rtl/ccs_control.sv`` line
+  33), so the active copy is loaded one cycle after the grant is seen and again in every cycle
+  until the grant is seen low, and the request falls one cycle late. ``clk_sample`` runs at
+  twice the rate of ``clk_fabric``, so the late request falls within the same ``clk_fabric``
+  cycle, and the grant, ``ahb_hreadyout`` and the length of the load do not change. A held
+  staging write completes one ``clk_fabric`` cycle after the grant falls, 3.15 ns after the
+  mutant's last copy. Every output port matched the real design in all twelve runs and in
+  ``ahb``, ``enable``, ``freset`` and ``sreset`` at seeds 0 to 11. Only a ``clk_sample`` slower
+  than twice ``clk_fabric``, which the specification does not cover, shows it (at 14 ns a held
+  write reached the active copy in 59 of 300 loads). The trace is in the release run record of
+  1.2 (r31, Mutants of the seed 2 draw). The draw's other survivor (mutant 15, the drain
+  condition at ``rtl/nerine_ccs.sv`` line 243 held at 0, so that DRAIN ends when the lanes
+  alone are idle) now fails the ``enable`` run, which drains four times with frames alone in
+  flight.
+* The two settle cycles at the end of LOAD cannot be shown to matter in zero-delay simulation,
+  because ENABLE and the grant cross with equal synchronizer depth there.

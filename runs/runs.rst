@@ -458,6 +458,117 @@ detailed router's own count.
      - stopped in round 0's route
      - not counted
      - restart shown
+   * - r31
+     - 84cbf5b, ``make signoff`` from a clean clone on an empty build folder
+     - revision B: GDS and sign-off (SIGNOFF PASS, 33 passed, ``record`` equal to r29's; own
+       checks pass), every step's outputs equal to r29's; release 1.1's rebuild in its ECO
+       rounds at the time of writing, its stages to the main route equal to r25's
+     - +0.231 (``req_data[8]`` to ``req_ready``)
+     - +0.746 (output to ``ahb_hrdata``)
+     - 0.000
+     - +0.048
+     - 0 in a session of its own before round 0's route
+     - 0 (router checker), 0 DRC
+     - 40,450
+     - 45.74%
+
+Step times
+----------
+
+Wall-clock minutes of ``make signoff``. r23 ran on 8 threads alone on its machine. r25 ran
+release 1.1 alone on the present machine, with trials beside it for most of the run. r29 and
+r31 ran release 1.1 on 8 threads and revision B on 7 side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - r23, release 1.1
+     - r25, release 1.1
+     - r29, revision B
+     - r31, revision B
+   * - Synthesis to global route (release 1.1), unpack and both syntheses (revision B)
+     - 7
+     - 22, to the trunk route
+     - 1.3
+     - 1.5
+   * - Clock trunk route (release 1.1), insertion (revision B)
+     - 1.5
+     - (above)
+     - 12.2
+     - 13.5
+   * - Detailed route with its antenna round (release 1.1), judgement and round 0's route (revision B)
+     - 55.7
+     - 192
+     - 1.4 and 38.9
+     - 1.6 and 49
+   * - ECO rounds
+     - 51.3 (35.3, 15.3, round 3 nothing to repair)
+     - 98, 39 and 1.3
+     - 53.5 (route 51.1), 42 (route 40), 1.6 (nothing to repair)
+     - 52.4 (route 49.9), 42.0 (route 39.7), 1.7 (nothing to repair)
+   * - Marker round
+     - none
+     - none
+     - 17.8 (resumed at 7120ef9)
+     - 21.5
+   * - Finish and hand-off views
+     - 1
+     - 5
+     - 5
+     - 6.4
+   * - Sign-off command and own checks
+     - 11
+     - 22, the command alone
+     - 39 at 7839b06 (35 for the command, the six faults 3.4 of them, 4 for the own checks)
+     - 39.5 (35 for the command, the six faults 3.4 of them, 4.5 for the own checks)
+   * - Whole run
+     - 127.5
+     - over 300
+     - not one run
+     - 230 (revision B's side alone)
+
+CI times
+--------
+
+``.ci/run`` from a clean clone with an empty HOME:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Threads, load
+     - Seconds
+     - Steps
+   * - 61ef1cd (release 1.1)
+     - 8, in the first minutes of r24
+     - 272 (283 in an earlier run at release 1.1)
+     - before revision B's steps
+   * - bb69a8f, ``make test`` alone on an empty build folder
+     - 4
+     - 1,113 (183 for release 1.1's function checks, 192 for revision B's three steps, 643 for
+       ``make ci-flow``)
+     - 9
+   * - e9b3101
+     - 8, beside r28
+     - about 780 (13 minutes)
+     - 9
+   * - ae88587
+     - 8, beside a flow run
+     - 939
+     - 9
+   * - 5ac5e37
+     - 8, beside r29
+     - 848
+     - 11
+   * - 7839b06
+     - 8, beside r29
+     - 1,029
+     - 11
+   * - 84cbf5b
+     - 8, beside r29
+     - 1,067
+     - 11
 
 The branch ``fixed-trunks`` was rebased onto main after r19b; the flow files of 6ddd6c4 and
 153f2ca are those of a0cade0 and b3b8d4c.
@@ -486,5 +597,6 @@ folder: SIGNOFF PASS with every own check passing; and r24, the release run of 1
 tried on its databases as r26a to r26e, the stopped ``make signoff`` r27 and the
 ``make signoff`` r28 that signs off release 1.1 again), ``r29_release_1_2.rst`` (release 1.1's
 archive, revision B's ECO steps and the restart r30, the overflow before round 0's route with
-r29a to r29c, the marker round, and r29, which signs off release 1.2).
+r29a to r29c, the marker round, and r29, which signs off release 1.2 first),
+``r31_release_1_2.rst`` (the release run of 1.2, and the mutants of the seed 2 draw).
 ``signoff.csv`` holds the main figures as written by the sign-off command's ``--record``.
