@@ -147,9 +147,10 @@ their SHA-256 against those in the r25 record):
    5_eco_1_repair    23:53:54   (r25 recorded none)
    5_eco_1_trunks    00:19:08
 
-At the time of writing (00:55) it was in ECO round 1's detailed route (56 violations in its
-optimization iterations). In r25 round 1 took 98 minutes and round 2 39, so its finish,
-``make archive-check`` and sign-off come after this record.
+At 01:22, the last look before landing, it was in ECO round 1's detailed route, started at
+00:19, at its 20th optimization iteration with 88 violations. In r25 round 1 took 98 minutes
+(its route 76) and round 2 39, so its finish, ``make archive-check`` and sign-off come after
+this record.
 
 Mutants of the seed 2 draw
 --------------------------

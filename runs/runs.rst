@@ -569,6 +569,10 @@ CI times
      - 8, beside r29
      - 1,067
      - 11
+   * - 4424cfd
+     - 8, beside r31's release 1.1 side
+     - 1,082
+     - 11
 
 The branch ``fixed-trunks`` was rebased onto main after r19b; the flow files of 6ddd6c4 and
 153f2ca are those of a0cade0 and b3b8d4c.
