@@ -532,6 +532,114 @@ readme-picture:
 	PICTURE_DB=$(REVB_FLOW)/6_final.odb PICTURE_PNG=runs/$(DESIGN)_revb_small.png $(OPENROAD) flow/readme_picture.tcl
 endif
 
+# REVISION C
+# An ECO on release 1.2's final database: revc/*.patch on top of revision B's
+# sources, the patched RTL synthesized, its load control cones and new
+# register put in place of the old cones (flow/revc_insert.py), then revision
+# B's ECO steps, finish and hand-off in a folder of their own.
+REVC_DIR    := build/revc
+REVC_SRC    := $(REVC_DIR)/src
+REVC_FLOW   := $(REVC_DIR)/flow
+REVC_SYNTH  := $(REVC_DIR)/synth
+REVC_STAMPS := $(REVC_FLOW)/stamps
+REVC_STEPS  := $(REVC_FLOW)/steps
+REVC_SOURCES := $(REVB_SOURCES) $(sort $(wildcard revc/*))
+REVC_ENV := FLOW_DIR=$(REVC_FLOW) THREADS=$(REVB_THREADS) SRAM_LEF_VIEW=$(REVC_FLOW)/views/$(notdir $(SRAM_LEF)) \
+  SRAM_LIB_VIEW=$(REVC_FLOW)/views/$(notdir $(SRAM_LIB))
+
+.PHONY: revc-sources revc-synth revc revc-frozen revc-handoff-update revc-dfm-table
+
+ifneq ($(FLOW_DIR),$(REVC_FLOW))
+ifneq ($(FLOW_DIR),$(REVB_FLOW))
+revc-sources: $(REVC_SRC)/design.json
+revc-synth: $(REVC_SYNTH)/$(DESIGN).v
+
+$(REVC_STAMPS)/sources.sum: FORCE
+	$(call stamp,$(REVC_SOURCES) design.json,)
+
+$(REVC_SRC)/design.json: $(REVC_STAMPS)/sources.sum
+	revc/sources.sh $(REVC_SRC)
+
+$(REVC_SYNTH)/$(DESIGN).v: $(REVC_SRC)/design.json
+	$(MAKE) SYNTH_DIR=$(REVC_SYNTH) FLOW_DIR=$(REVC_FLOW) RTL_FILES="$(patsubst rtl/%,$(REVC_SRC)/rtl/%,$(RTL_FILES))" synth
+
+# START
+# Release 1.2's final database with its extraction and scan chains.
+REVC_START_FILES := $(addprefix $(REVB_FLOW)/,6_final.odb 6_final_ss.spef 6_final_ff.spef scan_chains.json \
+  macros.json outline.json)
+
+$(REVC_STAMPS)/start.sum: FORCE | revb
+	$(call stamp,$(REVC_START_FILES) flow/views.py,SRAM_LEF SRAM_LIB)
+
+$(REVC_FLOW)/5_start.odb: $(REVC_STAMPS)/start.sum
+	@mkdir -p $(REVC_FLOW)
+	cp $(REVB_FLOW)/6_final_ss.spef $(REVC_FLOW)/5_start_ss.spef
+	cp $(REVB_FLOW)/6_final_ff.spef $(REVC_FLOW)/5_start_ff.spef
+	cp $(REVB_FLOW)/scan_chains.json $(REVC_FLOW)/5_start_scan_chains.json
+	cp $(REVB_FLOW)/macros.json $(REVB_FLOW)/outline.json $(REVC_FLOW)/
+	python3 flow/views.py --out $(REVC_FLOW)/views
+	cp $(REVB_FLOW)/6_final.odb $@
+
+# ECO STEPS
+# Revision B's steps with revision C's insertion (flow/revc_eco.sh).
+define revc_step
+$(REVC_STAMPS)/$(1).sum: FORCE | $(2)
+	$$(call stamp,flow/revc_eco.sh flow/revb_eco.sh $(3) $(2),$(REVB_STEP_SETTINGS))
+
+$(REVC_STEPS)/$(1).done: $(REVC_STAMPS)/$(1).sum
+	@mkdir -p $(REVC_FLOW)/logs
+	$(REVC_ENV) REVB_OLD_NETLIST=$(REVB_SYNTH)/$(DESIGN).v REVB_NEW_NETLIST=$(REVC_SYNTH)/$(DESIGN).v \
+	  flow/revc_eco.sh $(4) 2>&1 | tee $(REVC_FLOW)/logs/5_step_$(1).log
+endef
+
+$(eval $(call revc_step,insert,$(REVC_FLOW)/5_start.odb $(REVB_SYNTH)/$(DESIGN).v $(REVC_SYNTH)/$(DESIGN).v,\
+  flow/revc_insert.py flow/netlist.py flow/revb_repair.tcl flow/revb_groute.tcl $(BACK_END_SCRIPTS),insert))
+$(eval $(call revc_step,judge,$(REVC_STEPS)/insert.done $(REVC_FLOW)/5_start.odb,\
+  flow/revb_estimate.tcl flow/revb_spef.py $(BACK_END_SCRIPTS),judge))
+$(eval $(call revc_step,route0,$(REVC_STEPS)/insert.done $(REVC_STEPS)/judge.done,$(REVB_ROUTE_SCRIPTS),route 0))
+$(foreach round,$(REVB_ROUNDS),\
+  $(eval $(call revc_step,rcx$(round),$(REVC_STEPS)/route$(shell expr $(round) - 1).done,flow/finish_rcx.tcl,rcx $(round)))\
+  $(eval $(call revc_step,repair$(round),$(REVC_STEPS)/rcx$(round).done,flow/revb_repair.tcl $(BACK_END_SCRIPTS),repair $(round)))\
+  $(eval $(call revc_step,route$(round),$(REVC_STEPS)/rcx$(round).done $(REVC_STEPS)/repair$(round).done,$(REVB_ROUTE_SCRIPTS),route $(round))))
+
+$(REVC_STAMPS)/markers.sum: FORCE | $(REVC_STEPS)/route$(ECO_ROUNDS).done
+	$(call stamp,flow/revb_eco.sh flow/revb_markers.sh flow/revb_markers.tcl $(REVB_ROUTE_SCRIPTS) \
+	  $(REVC_STEPS)/route$(ECO_ROUNDS).done,$(REVB_STEP_SETTINGS))
+
+$(REVC_STEPS)/route$(REVB_MARKER_ROUND).done: $(REVC_STAMPS)/markers.sum
+	$(REVC_ENV) flow/revb_markers.sh 2>&1 | tee $(REVC_FLOW)/logs/5_step_markers.log
+
+$(eval $(call revc_step,result,$(REVC_STEPS)/route$(REVB_MARKER_ROUND).done,,result))
+
+$(REVC_FLOW)/5_eco.odb: $(REVC_STEPS)/result.done ;
+
+$(REVC_FLOW)/reports/5_eco_clean.rpt: flow/eco_check.sh $(REVC_STEPS)/result.done
+	flow/eco_check.sh $(REVC_FLOW)/reports/5_eco.rpt > $@
+
+# The removed cells' names for the sign-off's [frozen] table, committed as
+# signoff/nerine_ccs_revc_removed.toml.
+revc-frozen: $(REVC_FLOW)/reports/5_eco_clean.rpt
+	python3 flow/revb_frozen.py $(REVC_FLOW)/reports/revc_removed.txt signoff/nerine_ccs_revc_removed.toml \
+	  --revision C
+
+# Revision C keeps release 1.1's abstract, as revision B does.
+revc: $(REVC_FLOW)/reports/5_eco_clean.rpt
+	$(MAKE) FLOW_DIR=$(REVC_FLOW) THREADS=$(REVB_THREADS) HANDOFF_DIR=$(REVC_DIR)/handoff -o $(REVC_FLOW)/5_eco.odb \
+	  -o $(REVC_FLOW)/reports/5_eco_clean.rpt finish handoff
+	flow/lef_check.sh handoff/$(DESIGN).lef $(REVC_DIR)/handoff/$(DESIGN).lef
+
+revc-handoff-update:
+	@mkdir -p handoff/revc
+	cp $(REVC_DIR)/handoff/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(REVC_DIR)/handoff/$(DESIGN)_$(corner).lib) \
+	  handoff/revc/
+
+revc-dfm-table:
+	@test -n "$(RUN)" || { echo "revc-dfm-table: name the run, for example RUN=r32" >&2; exit 1; }
+	$(OPENROAD_PY) flow/dfm_table.py $(REVC_FLOW)/6_final.odb --run $(RUN) --record --out doc/dfm_table_revc.rst \
+	  --json $(REVC_FLOW)/dfm_table.json 2>&1 | tee $(REVC_FLOW)/logs/dfm_table.log
+endif
+endif
+
 # SIGN-OFF
 
 # Release 1.1's rebuild with its sign-off, and revision B's ECO from the
@@ -541,12 +649,13 @@ endif
 # build/signoff/summary.txt and build/signoff/revb/summary.txt. SIGNOFF_ARGS
 # passes options to both sign-off runs, REVB_SIGNOFF_ARGS (when set) to
 # revision B's alone, such as --record for its first run.
-.PHONY: signoff-release signoff-revb
+.PHONY: signoff-release signoff-revb signoff-revc
 signoff:
 	@mkdir -p build/signoff
 	status=0; \
 	$(MAKE) signoff-release > build/signoff/release.log 2>&1 & release=$$!; \
 	$(MAKE) signoff-revb 2>&1 | tee build/signoff/revb.log || status=1; \
+	$(MAKE) signoff-revc 2>&1 | tee build/signoff/revc.log || status=1; \
 	wait $$release || status=1; \
 	tail -n 20 build/signoff/release.log; \
 	exit $$status
@@ -558,6 +667,11 @@ signoff-revb: revb
 	SIGNOFF_ARGS="$${REVB_SIGNOFF_ARGS-$${SIGNOFF_ARGS:-}}" \
 	SIGNOFF_CONFIG=signoff/nerine_ccs_revb.toml SIGNOFF_OUT=build/signoff/revb FLOW_DIR=$(REVB_FLOW) \
 	  HANDOFF_DIR=$(REVB_DIR)/handoff RTL_DIR=$(REVB_SRC)/rtl tests/run_signoff.sh
+
+signoff-revc: revc
+	SIGNOFF_ARGS="$${REVC_SIGNOFF_ARGS-$${SIGNOFF_ARGS:-}}" \
+	SIGNOFF_CONFIG=signoff/nerine_ccs_revc.toml SIGNOFF_OUT=build/signoff/revc FLOW_DIR=$(REVC_FLOW) \
+	  HANDOFF_DIR=$(REVC_DIR)/handoff RTL_DIR=$(REVC_SRC)/rtl tests/run_signoff.sh
 
 # DFM table of the final database, committed as doc/dfm_table.rst. RUN names
 # the run in its header.

@@ -224,14 +224,57 @@ Resets and bring-up
 
 #. Start both clocks, then hold both resets low for their minimum lengths. Release
    ``rst_fabric_n`` first, then ``rst_sample_n``.
-#. Read STATUS. The sample reset sets SRESET_SEEN; clear it by writing 1 to it.
+#. Read STATUS. The sample reset sets SRESET_SEEN, except that it may read 0 when the sample
+   reset ended less than two ``clk_fabric`` cycles after the fabric reset. Writing 1 to it
+   clears it and is harmless either way.
 #. Write the 16 staging weight words (WEIGHT0 to WEIGHT15) and CTRL.RSHIFT.
 #. Set CTRL.ENABLE and poll STATUS until STATE reads RUN (11). The load takes about 22
-   ``clk_sample`` cycles.
+   ``clk_sample`` cycles. The first frame is accepted at most 32 ``clk_sample`` cycles (400 ns)
+   after the end of the ENABLE write's data phase, with every synchronizer taking its third
+   edge and no write to the block meanwhile (see below), so a RUN missing after that is an
+   error.
 #. To change weights, write the new staging words (allowed in RUN), clear ENABLE, wait for
    STATUS to read STOPPED, then set ENABLE again.
-#. After any later sample reset, SRESET_SEEN is set and ENABLE reads 0. Finish any staging
-   writes, clear SRESET_SEEN and set ENABLE again.
+#. After any later sample reset, SRESET_SEEN is set and ENABLE reads 0. Once SRESET reads 0,
+   finish any staging writes, clear SRESET_SEEN and set ENABLE again.
+
+The bound in step 4 follows from the handshake's steps (Weight load handshake in the interface
+specification), counting ``clk_sample`` edges after the end of the ENABLE write's data phase. A
+synchronizer's output changes at the third edge of its clock after its input, and the first of
+those edges may come up to one period after the input changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - 3
+     - the sample side sees ENABLE
+   * - 4
+     - STOPPED to LOAD
+   * - 5
+     - the load request rises
+   * - 13
+     - the grant rises, one ``clk_fabric`` edge after the third that sees the request (four
+       ``clk_fabric`` cycles)
+   * - 16
+     - the sample side sees the grant
+   * - 17
+     - the copy is taken and the request falls
+   * - 25
+     - the grant falls, four ``clk_fabric`` cycles later
+   * - 28
+     - the sample side sees the grant low
+   * - 29, 30
+     - the two settle cycles
+   * - 31
+     - RUN, with ``cap_ready`` high
+   * - 32
+     - the first edge that can accept a frame
+
+Edge 32 comes at most 32 ``clk_sample`` cycles after the data phase ends, because the first
+edge comes at most one cycle after it.
 
 Test
 ----

@@ -41,7 +41,8 @@ Ports
 All ports toward the channel processor are on the north edge in the order of
 ``doc/pin_order.csv`` (written by ``doc/pin_order.py``). The rest are on the west edge.
 Outputs ``cap_ready``, ``req_ready``, ``rec_valid``, ``rec_data`` and ``ahb_hreadyout`` come
-straight from flip-flops. ``rec_data`` is 0 in every cycle in which ``rec_valid`` is low.
+straight from flip-flops. Lane i of ``rec_data`` is 0 in every cycle in which ``rec_valid[i]`` is
+low.
 ``ahb_hresp`` is tied to OKAY, and ``ahb_hrdata`` is 0 outside a read data phase.
 
 .. list-table::
@@ -170,8 +171,9 @@ Edge numbering
 --------------
 
 Times below count rising edges of ``clk_sample``. A transfer is accepted at edge n when valid
-and ready are both high just before edge n. Latency is counted from the accepting edge to the
-edge at which the channel processor samples ``rec_valid`` high.
+and ready are both high just before edge n. ``cap_valid``, ``req_valid`` and their data may
+change in any cycle. Only their values at an accepting edge count. Latency is counted from the
+accepting edge to the edge at which the channel processor samples ``rec_valid`` high.
 
 Arithmetic
 ----------
@@ -398,7 +400,8 @@ The sample-side state is Gray coded and readable in STATUS.
    * - LOAD
      - 01
      - nothing
-     - the weight load handshake is complete: to RUN if ENABLE is 1, else to STOPPED
+     - the weight load handshake is complete: to RUN if ENABLE was 1 in every cycle of the
+       LOAD, else to STOPPED
    * - RUN
      - 11
      - frames and requests
@@ -408,10 +411,15 @@ The sample-side state is Gray coded and readable in STATUS.
      - nothing
      - every accepted frame is written and every accepted request has returned: to STOPPED
 
-Because ENABLE is acted on only in STOPPED, RUN and at the end of LOAD, any sequence of CTRL
-writes is safe. Software waits for STATUS to show RUN or STOPPED. On entry into RUN the write time
-index and the written count are 0, and the active weights and R are those loaded in the LOAD
-just completed.
+Because ENABLE is acted on only in STOPPED, RUN and LOAD, any sequence of CTRL writes is safe.
+A LOAD that sees ENABLE at 0 in any of its cycles completes its handshake and goes to STOPPED,
+and a new LOAD follows if ENABLE is 1 again by then. A RUN therefore starts with the staging
+weights and RSHIFT of every write made before the last CTRL write that set ENABLE from 0 to 1,
+even when software clears ENABLE during a LOAD and writes new staging, RSHIFT and ENABLE without
+waiting for STOPPED. Software waits for STATUS to show RUN or STOPPED. On entry into RUN the
+write time index and the written count are 0, and the active weights and R are those loaded in
+the LOAD just completed. After the data phase of a CTRL write that clears ENABLE, frames and
+requests may still be accepted for up to three ``clk_sample`` cycles.
 
 Weight load handshake
 ~~~~~~~~~~~~~~~~~~~~~
@@ -423,12 +431,15 @@ two-stage synchronizer. In LOAD the sample side
 #. raises the request and waits for the grant,
 #. copies the staging weights and CTRL.RSHIFT into the active copy in the cycle the grant is
    seen, and drops the request,
-#. waits until the grant it sees is low, then two more cycles so that an ENABLE change made by
-   the same event (a fabric reset) has crossed, and leaves LOAD.
+#. waits until the grant it sees is low and one more cycle. If ENABLE was 0 in any cycle of the
+   LOAD, it then goes to STOPPED. Otherwise it waits one cycle more, so that an ENABLE change
+   made by the same event (a fabric reset) has crossed, and goes to RUN, or to STOPPED if ENABLE
+   is now 0.
 
 A request is withdrawn only by a sample reset. The fabric side raises the grant when it
-sees the request, at an edge where no AHB write is in its data phase, and drops it when it sees
-the request low. While the grant is high, every AHB write is held in its data phase with
+sees the request, at an edge that neither ends nor starts an AHB write data phase, and drops it
+when it sees the request low. Writes to the block with fewer than two idle cycles between them
+therefore hold the load off while they continue. While the grant is high, every AHB write is held in its data phase with
 ``ahb_hreadyout`` low, and completes after the grant has fallen. Reads are not held.
 
 Register map
@@ -461,8 +472,8 @@ states except those of the load handshake.
      - 1:0 STATE, 4 SRESET, 5 SRESET_SEEN
      - RO, bit 5 W1C
      - see below
-     - STATE is the synchronized sample state, SRESET is 1 while the sample domain is in
-       reset, SRESET_SEEN is set by a sample reset and cleared by writing 1
+     - STATE is the synchronized sample state, SRESET is the synchronized sample reset,
+       SRESET_SEEN is set by a sample reset and cleared by writing 1
    * - 0x040 to 0x07C
      - WEIGHT0 to WEIGHT15
      - byte b of word 4k+q is W[k][4q+b]
@@ -477,8 +488,11 @@ states except those of the load handshake.
      -
 
 Unused bits read 0. STATUS resets to STATE = 00 and SRESET_SEEN = 0 on a fabric reset. SRESET
-follows the sample reset. While SRESET is 1, ENABLE is held at 0 and writes of 1 to it are
-lost. The staging weights and RSHIFT take effect at the next LOAD. Writes in RUN are accepted
+is ``rst_sample_n`` through a two-stage ``clk_fabric`` synchronizer, so it rises and falls two
+or three ``clk_fabric`` edges after the pin. While SRESET is 1, ENABLE is held at 0 and writes
+of 1 to it are lost, and SRESET_SEEN stays 1 and writing 1 to it has no effect. A sample reset
+that ends less than two ``clk_fabric`` cycles after a fabric reset ends may set neither SRESET
+nor SRESET_SEEN. The staging weights and RSHIFT take effect at the next LOAD. Writes in RUN are accepted
 into staging.
 
 Resets
@@ -516,9 +530,11 @@ A fabric reset alone clears ENABLE. The sample side sees it two or three cycles 
 * In RUN, frames and requests may still be accepted for up to three ``clk_sample`` cycles after
   ``rst_fabric_n`` falls. They are served normally with the unchanged active weights, then the
   state goes through DRAIN to STOPPED.
-* In LOAD, the grant falls with the reset. The sample side waits two cycles after it sees the
-  grant low, sees ENABLE low and goes to STOPPED. It does not enter RUN, even if the active copy
-  was loaded from staging that the reset was clearing.
+* In LOAD, a raised grant falls with the reset, and the sample side sees ENABLE low. The LOAD
+  completes its handshake and goes to STOPPED, and a request still waiting for the grant is
+  granted once the fabric side sees it again after the release. The LOAD does not enter RUN,
+  even if the active copy was loaded from staging that the reset was clearing, unless it ends
+  within three ``clk_sample`` cycles after the fall, and then the RUN case above applies.
 * In DRAIN or STOPPED nothing changes beyond the state going to, or staying at, STOPPED.
 
 No port accepts a transfer while the logic behind it is in reset. ``cap_ready`` and

@@ -495,4 +495,50 @@ Sign-off
    net whose wire differs, with an allowance for the kept nets that the router lays again
    around the new wires. ``equiv`` compares the final netlist with the resynthesized patched RTL.
 
-``make signoff`` builds and signs off release 1.1 and then revision B from a clean checkout.
+Revision C
+----------
+
+Revision C ends a LOAD in which the sample side saw ENABLE at 0 in any cycle in STOPPED, after
+its handshake, so that only a LOAD with ENABLE at 1 throughout enters RUN (Control states in
+the interface specification). Releases 1.1 and 1.2 look at ENABLE only in the last LOAD cycle,
+so a LOAD whose ENABLE was cleared, by a CTRL write or a fabric reset, and set again before
+that cycle enters RUN with a copy taken before the later staging and RSHIFT writes.
+
+The sample side gets one flip-flop, ``abandoned``, which is set in LOAD while ENABLE is 0 and
+cleared outside LOAD. The first settle cycle goes to STOPPED when the flag or ENABLE is 0, so
+a LOAD with ENABLE steady keeps its length. The request and the copy are unchanged, so a
+request is still withdrawn only by a sample reset.
+
+Release 1.2 stays frozen, and revision C is an ECO on its final database, built by ``make
+revc`` in ``build/revc``:
+
+Sources
+   ``revc/sources.sh`` writes revision B's sources with the patches in ``revc/`` on top. The
+   patched RTL is synthesized with the same script, and that netlist is the reference for
+   equivalence.
+
+Cones
+   Synthesis recodes the load step to one-hot. The next state changes for the FREE and
+   SETTLE2 bits of the step, bit 0 of the sample state and the new flag. ``cap_ready`` and
+   ``req_ready`` read the flag in the new netlist, but their next state is the same as
+   release 1.2's for every value of the step, state, ENABLE and flag, so their cones stay as
+   they are and ``equiv`` compares them.
+
+ECO script
+   ``flow/revc_insert.py`` removes the old cones' cells that nothing else loads, inserts the
+   new cones and the flag's scan flip-flop, seeds each new cell at the mean of what it
+   connects to and legalizes them with every start cell locked. The flip-flop takes the
+   clock leaf net, reset net and scan enable net of the step register it sits beside, and
+   joins the shortest ``clk_sample`` scan chain at the link where its detour is least, so the
+   chains stay balanced. ``flow/revc_eco.sh`` then repairs and routes as revision B's steps
+   do, in ``build/revc/flow``, whose files keep revision B's step names.
+
+Sign-off
+   ``signoff/nerine_ccs_revc.toml`` (``nerine_ccs_revc``) has the same locked limits, modes
+   and clocks. Its ``[frozen]`` table starts from release 1.2's final database and keeps the
+   ports, pins, pin order, outline, clock tree and placement, with the removed cells and the
+   flag's flip-flop, a new sink of the ``clk_sample`` tree, as exceptions. The goals are set
+   from the netlist difference before the first detailed route.
+
+``make signoff`` builds and signs off release 1.1, and revision B and then revision C from a clean
+checkout.

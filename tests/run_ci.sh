@@ -45,6 +45,10 @@ step revb_model python3 -m pytest -q -p no:cacheprovider build/revb/src/model/te
 step revb_function signoff_step signoff/nerine_ccs_revb.toml build/signoff/revb_function \
     --only lock,design,bench,coverage,mutants
 
+step revc_sources revc/sources.sh
+step revc_function signoff_step signoff/nerine_ccs_revc.toml build/signoff/revc_function \
+    --only lock,design,bench,coverage,mutants
+
 step flow make ci-flow
 step early signoff_step signoff/nerine_ccs.toml build/signoff/early --early build/flow/2_1_gpl.odb
 

@@ -557,3 +557,16 @@ before it, and each writing `build/revb/flow/steps/STEP.done` with the SHA-256 o
 The ECO runs on `REVB_THREADS` (7), beside release 1.1's rebuild on 8 in `make signoff`. A
 stopped run resumes at the step it stopped in. The finish and hand-off are the frozen flow's,
 and `flow/lef_check.sh` then compares revision B's LEF with release 1.1's committed one.
+
+## Revision C
+
+`make revc` works in `build/revc/` and starts from revision B's final database, which `make
+revb` builds first. It copies that database, its ss and ff extraction, its scan chains and its
+floorplan files into `build/revc/flow` (`5_start.odb`, `5_start_ss.spef`, `5_start_ff.spef`,
+`5_start_scan_chains.json`), synthesizes revision C's sources (`revc/sources.sh`) into
+`build/revc/synth` and runs the same steps as revision B through `revc_eco.sh`, with the same
+settings and thread count. Only `insert` differs: `revc_insert.py` replaces the load control
+cones, adds the abandoned-load flag as a scan flip-flop on the clock leaf, reset and scan enable
+nets of the step register beside it, stitches it into the shortest `clk_sample` chain and
+writes the new chain list to `build/revc/flow/scan_chains.json`. Step files keep revision B's
+names (`5_revb_N.odb`). The finish, hand-off and LEF comparison follow as for revision B.
