@@ -5,7 +5,7 @@ The plan was reviewed before any design work, with only the requirements and the
 hand. Each row below is a fault shown with a concrete case, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by their plusargs
 (``+test=NAME``). Rows DR15 to DR19 concern revision B, which rounds half to even at the
-quantizer and at the rescale.
+quantizer and at the rescale, and row DR20 revision C, which ends an abandoned LOAD in STOPPED.
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +199,19 @@ quantizer and at the rescale.
        removed and added for the quantizer, each of the four lanes and any shared term; no
        shared term in r27, r28 and r29), and ``goals`` in revision B's sign-off run (r29,
        passed)
+   * - DR20
+     - A LOAD looked at ENABLE only in its last cycle. A fabric reset while the request waited
+       for its grant, or ENABLE set for one cycle and cleared, followed by new staging and a
+       new ENABLE with RSHIFT, gave a RUN with the new staging and the old R (0 after the
+       reset, 19 after the pulse), since the old request was granted after the writes and its
+       LOAD saw ENABLE at 1 again at its end. No further LOAD came.
+     - high
+     - Releases 1.1 and 1.2 have it. In revision C a LOAD that sees ENABLE at 0 in any cycle
+       completes its handshake and goes to STOPPED, and the next ENABLE starts a new LOAD.
+     - ``freset`` run (a fabric reset 0 to 5 cycles after ENABLE, 36 reloads) and ``enable``
+       run (the one-cycle ENABLE, 18 reloads, and reloads that clear and set ENABLE without
+       waiting for STOPPED, 54), each checking the samples of the RUN against the matrix and R
+       written before the last ENABLE; both fail on revision B
 
 The same round checked these and found them to close: arithmetic widths (24-bit
 coefficients, 17-bit lane sum), same-word merging, one frame in four cycles, the SRAM's
@@ -240,3 +253,7 @@ These were found after the review and are not closed.
   flight.
 * The two settle cycles at the end of LOAD cannot be shown to matter in zero-delay simulation,
   because ENABLE and the grant cross with equal synchronizer depth there.
+* The sign-off command builds the bench at ``LANES`` = 4 only, the hardened configuration. A
+  scratch copy of the bench and RTL at ``LANES`` = 6 failed right after power-on, with
+  ``rec_valid`` high on all six lanes and no request. The cause was not looked for, so
+  ``LANES`` other than 4 is untested.

@@ -233,8 +233,9 @@ Resets and bring-up
    after the end of the ENABLE write's data phase, with every synchronizer taking its third
    edge and no write to the block meanwhile (see below), so a RUN missing after that is an
    error.
-#. To change weights, write the new staging words (allowed in RUN), clear ENABLE, wait for
-   STATUS to read STOPPED, then set ENABLE again.
+#. To change weights, write the new staging words (allowed in RUN) and RSHIFT, clear ENABLE
+   and set it again. The RUN that follows uses them whether or not STATUS read STOPPED in
+   between. Releases 1.1 and 1.2 differ here (Revision C below).
 #. After any later sample reset, SRESET_SEEN is set and ENABLE reads 0. Once SRESET reads 0,
    finish any staging writes, clear SRESET_SEEN and set ENABLE again.
 

@@ -413,7 +413,8 @@ The sample-side state is Gray coded and readable in STATUS.
 
 Because ENABLE is acted on only in STOPPED, RUN and LOAD, any sequence of CTRL writes is safe.
 A LOAD that sees ENABLE at 0 in any of its cycles completes its handshake and goes to STOPPED,
-and a new LOAD follows if ENABLE is 1 again by then. A RUN therefore starts with the staging
+and a new LOAD follows if ENABLE is 1 again by then. That STOPPED can last one ``clk_sample``
+cycle, so STATUS may not show it. A RUN therefore starts with the staging
 weights and RSHIFT of every write made before the last CTRL write that set ENABLE from 0 to 1,
 even when software clears ENABLE during a LOAD and writes new staging, RSHIFT and ENABLE without
 waiting for STOPPED. Software waits for STATUS to show RUN or STOPPED. On entry into RUN the
@@ -581,7 +582,9 @@ do not show a shortened fabric reset, because all fabric flip-flops reset asynch
      - ``+test=freset``
      - Resets in RUN and in a load. CTRL, staging and SRESET_SEEN are cleared,
        ``ahb_hreadyout`` is high and HRESP OKAY during the reset, and the sample side drains to
-       STOPPED. After a reset in a load there is no RUN.
+       STOPPED. After a reset in a load there is no RUN. A reset 0 to 5 cycles after ENABLE,
+       while the request waits for its grant, followed by new staging and ENABLE with a new
+       RSHIFT, gives a RUN with the new staging and RSHIFT.
    * - Mid-traffic
      - ``rst_sample_n``
      - ``+test=sreset``
