@@ -46,6 +46,15 @@ max = 73
 figure = "cells_moved"
 max = 0
 
+# Rerouted: each removed net, each new net and each kept net whose wire
+# differs. The 47 nets that the insertion routes again, at most 73 nets of
+# repair buffers (one for each added cell allowed above) and an allowance of
+# 80 kept nets that the router lays again around them. A trial of the same
+# insertion on release 1.1's final database counted 87.
+[[goal]]
+figure = "nets_rerouted"
+max = 200
+
 # HAND-OFF VIEWS
 # Revision C changes no port, pin or blockage, so its abstract is release
 # 1.1's but for the first line (make revc checks the rest against
@@ -70,3 +79,13 @@ fails = "bench:run/test=arith"
 name = "revb_rescale_ties_up"
 build = "patch -p1 -d build/revc/src --fuzz=0 < tests/faults/revb_rescale_ties_up.patch"
 fails = "bench:run/test=arith"
+
+[[fault]]
+name = "revc_flag_not_held"
+build = "patch -p1 -d build/revc/src --fuzz=0 < tests/faults/revc_flag_not_held.patch"
+fails = "bench:run/test=enable"
+
+[[fault]]
+name = "revc_settle_ignores_flag"
+build = "patch -p1 -d build/revc/src --fuzz=0 < tests/faults/revc_settle_ignores_flag.patch"
+fails = "bench:run/test=freset"
