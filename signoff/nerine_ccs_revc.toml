@@ -80,6 +80,9 @@ name = "revb_rescale_ties_up"
 build = "patch -p1 -d build/revc/src --fuzz=0 < tests/faults/revb_rescale_ties_up.patch"
 fails = "bench:run/test=arith"
 
+# The flag decides only where ENABLE is set again well before the first settle
+# cycle, which the enable run's reloads without waiting do; in the freset run
+# and the one-cycle ENABLE the new ENABLE crosses with the grant's fall.
 [[fault]]
 name = "revc_flag_not_held"
 build = "patch -p1 -d build/revc/src --fuzz=0 < tests/faults/revc_flag_not_held.patch"
@@ -88,4 +91,4 @@ fails = "bench:run/test=enable"
 [[fault]]
 name = "revc_settle_ignores_flag"
 build = "patch -p1 -d build/revc/src --fuzz=0 < tests/faults/revc_settle_ignores_flag.patch"
-fails = "bench:run/test=freset"
+fails = "bench:run/test=enable"
