@@ -526,10 +526,14 @@ revb-dfm-table:
 	$(OPENROAD_PY) flow/dfm_table.py $(REVB_FLOW)/6_final.odb --run $(RUN) --record --out doc/dfm_table_revb.rst \
 	  --json $(REVB_FLOW)/dfm_table.json 2>&1 | tee $(REVB_FLOW)/logs/dfm_table.log
 
-# The README's picture of revision B's final database.
-.PHONY: readme-picture
+# The README's picture of revision C's final database, and revision C's cells
+# and their wires close up.
+.PHONY: readme-picture revc-picture
 readme-picture:
-	PICTURE_DB=$(REVB_FLOW)/6_final.odb PICTURE_PNG=runs/$(DESIGN)_revb_small.png $(OPENROAD) flow/readme_picture.tcl
+	PICTURE_DB=$(REVC_FLOW)/6_final.odb PICTURE_PNG=runs/$(DESIGN)_revc_small.png $(OPENROAD) flow/readme_picture.tcl
+
+revc-picture:
+	$(OPENROAD_PY) flow/revc_picture.py --db $(REVC_FLOW)/6_final.odb --png runs/$(DESIGN)_revc_eco.png
 endif
 
 # REVISION C
