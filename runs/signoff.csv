@@ -31,3 +31,19 @@ nerine_ccs_revb,setup_slack_ns,0.231163
 nerine_ccs_revb,synth_cells,32039
 nerine_ccs_revb,timed_endpoints,15060
 nerine_ccs_revb,wire_length_um,2.57691e+06
+nerine_ccs_revc,bench_capture_frames_per_kcycle,250
+nerine_ccs_revc,bench_lane_rate_permille,1000
+nerine_ccs_revc,bench_readback_latency_cycles,8
+nerine_ccs_revc,cell_area_um2,334980
+nerine_ccs_revc,core_area_um2,5.83501e+06
+nerine_ccs_revc,die_area_um2,5.98525e+06
+nerine_ccs_revc,excepted_endpoints,2444
+nerine_ccs_revc,exceptions,16
+nerine_ccs_revc,hold_slack_ns,0.047516
+nerine_ccs_revc,max_delays_ns,12.5
+nerine_ccs_revc,period_ns,12.5
+nerine_ccs_revc,power_mw,123.732
+nerine_ccs_revc,setup_slack_ns,0.230632
+nerine_ccs_revc,synth_cells,31743
+nerine_ccs_revc,timed_endpoints,15066
+nerine_ccs_revc,wire_length_um,2.58121e+06
