@@ -330,6 +330,51 @@ README's target table and in ``doc/dfm_table_revb.rst``: setup +0.231 ns at ss o
 path as 1.1, hold +0.048 ns at ff, shift setup +7.06 ns, clock latency ``clk_sample``
 5.848 ns at ss, port skew 0.339 ns (``clk_sample``) and 0.363 ns (``clk_fabric``) at ss.
 
+Revision C
+----------
+
+Revision C (release 1.3) ends a LOAD in which the sample side saw ENABLE at 0 in any cycle in
+STOPPED after its handshake, so a RUN always uses the staging and RSHIFT written before the
+last CTRL write that set ENABLE (Control states in the interface specification). In releases
+1.1 and 1.2 a LOAD looks at ENABLE only in its last cycle. There, a LOAD whose ENABLE was
+cleared by a CTRL write or a fabric reset and set again before that cycle enters RUN with the
+copy it took at its grant, which can hold an earlier RSHIFT (0 after a fabric reset), and no
+later LOAD follows. Software for those releases must not set ENABLE again until a LOAD that an
+earlier ENABLE started has ended, at most 32 ``clk_sample`` cycles after that ENABLE (step 4
+above).
+
+It is an ECO on release 1.2's final database (``make revc``, see the plan's section Revision
+C), and its views are written to ``build/revc/handoff/`` and committed in ``handoff/revc/``.
+For an integrator who has release 1.2 in place, 1.3 changes this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - From 1.2 to 1.3
+   * - LEF abstract
+     - No change, as from 1.1 to 1.2.
+   * - Liberty views
+     - New files, ``handoff/revc/nerine_ccs_{ss,tt,ff}.lib``. Arcs move by up to 0.044 ns at ss
+       (``ahb_hrdata[22]``) and 0.012 ns at ff, and the area grows by 201 um2.
+   * - Netlists, SPEF, GDS
+     - New. 3 cells of the load control are removed and 33 added (the new cones, the
+       flag's flip-flop and repair buffers), and no other cell moves or changes size.
+       40,480 placed cells, 45.75% utilization.
+   * - Scan
+     - The flag's flip-flop joins chain 6 between ``u_store.g_bank[0].u_bank.wr_data[9]`` and
+       ``wr_data[10]``, so chain 6 holds 365 flip-flops and every ``clk_sample`` chain 365 but
+       chain 7 (364). Shift and capture patterns for chain 6 must be generated again.
+   * - Power and IR drop
+     - 123.7 mW on the sustained workload, as in 1.2, with the same worst drop; both are
+       estimates, with the SRAMs at 4 mW.
+
+Revision C's figures, from run r32 (sign-off at 3ae7d98), are in the README's target table and
+in ``doc/dfm_table_revc.rst``: setup +0.231 ns at ss on the same path as 1.1 and 1.2, hold
++0.048 ns at ff, shift setup +7.06 ns, clock latency ``clk_sample`` 5.854 ns at ss, port skew
+0.339 ns (``clk_sample``) and 0.367 ns (``clk_fabric``) at ss.
+
 Measured figures
 ----------------
 

@@ -411,16 +411,15 @@ The sample-side state is Gray coded and readable in STATUS.
      - nothing
      - every accepted frame is written and every accepted request has returned: to STOPPED
 
-Because ENABLE is acted on only in STOPPED, RUN and LOAD, any sequence of CTRL writes is safe.
-A LOAD that sees ENABLE at 0 in any of its cycles completes its handshake and goes to STOPPED,
-and a new LOAD follows if ENABLE is 1 again by then. That STOPPED can last one ``clk_sample``
-cycle, so STATUS may not show it. A RUN therefore starts with the staging
-weights and RSHIFT of every write made before the last CTRL write that set ENABLE from 0 to 1,
-even when software clears ENABLE during a LOAD and writes new staging, RSHIFT and ENABLE without
-waiting for STOPPED. Software waits for STATUS to show RUN or STOPPED. On entry into RUN the
-write time index and the written count are 0, and the active weights and R are those loaded in
-the LOAD just completed. After the data phase of a CTRL write that clears ENABLE, frames and
-requests may still be accepted for up to three ``clk_sample`` cycles.
+Because ENABLE is acted on only in STOPPED, RUN and LOAD, any sequence of CTRL writes is safe. A
+LOAD that sees ENABLE at 0 in any of its cycles completes its handshake and goes to STOPPED, and a
+new LOAD follows if ENABLE is 1 again by then. That STOPPED can last one ``clk_sample`` cycle, so
+STATUS may not show it. A RUN therefore starts with the staging weights and RSHIFT of every write
+made before the last CTRL write that set ENABLE from 0 to 1. This holds also when software clears
+ENABLE during a LOAD and writes new staging, RSHIFT and ENABLE without waiting for STATUS to show
+STOPPED. On entry into RUN the write time index and the written count are 0, and the active weights
+and R are those loaded in the LOAD just completed. After the data phase of a CTRL write that clears
+ENABLE, frames and requests may still be accepted for up to three ``clk_sample`` cycles.
 
 Weight load handshake
 ~~~~~~~~~~~~~~~~~~~~~
@@ -437,11 +436,11 @@ two-stage synchronizer. In LOAD the sample side
    made by the same event (a fabric reset) has crossed, and goes to RUN, or to STOPPED if ENABLE
    is now 0.
 
-A request is withdrawn only by a sample reset. The fabric side raises the grant when it
-sees the request, at an edge that neither ends nor starts an AHB write data phase, and drops it
-when it sees the request low. Writes to the block with fewer than two idle cycles between them
-therefore hold the load off while they continue. While the grant is high, every AHB write is held in its data phase with
-``ahb_hreadyout`` low, and completes after the grant has fallen. Reads are not held.
+A request is withdrawn only by a sample reset. The fabric side raises the grant when it sees the
+request, at an edge that neither ends nor starts an AHB write data phase, and drops it when it sees
+the request low. Writes to the block with fewer than two idle cycles between them therefore hold
+the load off while they continue. While the grant is high, every AHB write is held in its data
+phase with ``ahb_hreadyout`` low, and completes after the grant has fallen. Reads are not held.
 
 Register map
 ------------
@@ -488,13 +487,13 @@ states except those of the load handshake.
      -
      -
 
-Unused bits read 0. STATUS resets to STATE = 00 and SRESET_SEEN = 0 on a fabric reset. SRESET
-is ``rst_sample_n`` through a two-stage ``clk_fabric`` synchronizer, so it rises and falls two
-or three ``clk_fabric`` edges after the pin. While SRESET is 1, ENABLE is held at 0 and writes
-of 1 to it are lost, and SRESET_SEEN stays 1 and writing 1 to it has no effect. A sample reset
-that ends less than two ``clk_fabric`` cycles after a fabric reset ends may set neither SRESET
-nor SRESET_SEEN. The staging weights and RSHIFT take effect at the next LOAD. Writes in RUN are accepted
-into staging.
+Unused bits read 0. STATUS resets to STATE = 00 and SRESET_SEEN = 0 on a fabric reset. SRESET is
+``rst_sample_n`` through a two-stage ``clk_fabric`` synchronizer, so it rises and falls two or
+three ``clk_fabric`` edges after the pin. While SRESET is 1, ENABLE is held at 0 and writes of 1 to
+it are lost, and SRESET_SEEN stays 1 and writing 1 to it has no effect. A sample reset that ends
+less than two ``clk_fabric`` cycles after a fabric reset ends may set neither SRESET nor
+SRESET_SEEN. The staging weights and RSHIFT take effect at the next LOAD. Writes in RUN are
+accepted into staging.
 
 Resets
 ------

@@ -471,13 +471,39 @@ detailed router's own count.
      - 0 (router checker), 0 DRC
      - 40,450
      - 45.74%
+   * - r32t
+     - c5ccaa9's flow on 4 threads
+     - revision C's insertion tried on release 1.1's final database, to GDS; 12 sign-off checks
+       pass (``equiv`` against release 1.1's RTL with the mend), scan, floorplan and DFM pass
+     - +0.226
+     - not read
+     - 0.000
+     - +0.049
+     - 0 in a session of its own before round 0's route
+     - 0 (router checker), 0 DRC
+     - not read
+     - not read
+   * - r32
+     - 1bf7ffa (``make revb`` on an empty build folder), then c5ccaa9 and 3ae7d98 (``make
+       signoff-revc`` with ``--record``)
+     - revision C: GDS and sign-off (SIGNOFF PASS, 32 passed; own checks pass); release 1.2's
+       database built again, its insertion and marker round equal to r29's
+     - +0.231 (``req_data[8]`` to ``req_ready``)
+     - +0.745 (output to ``ahb_hrdata``)
+     - 0.000
+     - +0.048
+     - 0 in a session of its own before round 0's route
+     - 0 (router checker), 0 DRC
+     - 40,480
+     - 45.75%
 
 Step times
 ----------
 
 Wall-clock minutes of ``make signoff``. r23 ran on 8 threads alone on its machine. r25 ran
 release 1.1 alone on the present machine, with trials beside it for most of the run. r29 and
-r31 ran release 1.1 on 8 threads and revision B on 7 side by side.
+r31 ran release 1.1 on 8 threads and revision B on 7 side by side. r32 ran revision B and then
+revision C on 7 threads, with the trial r32t on 4 and the bench work beside it.
 
 .. list-table::
    :header-rows: 1
@@ -487,46 +513,56 @@ r31 ran release 1.1 on 8 threads and revision B on 7 side by side.
      - r25, release 1.1
      - r29, revision B
      - r31, revision B
+     - r32, revision B
    * - Synthesis to global route (release 1.1), unpack and both syntheses (revision B)
      - 7
      - 22, to the trunk route
      - 1.3
      - 1.5
+     - 1.6
    * - Clock trunk route (release 1.1), insertion (revision B)
      - 1.5
      - (above)
      - 12.2
      - 13.5
+     - 12.8
    * - Detailed route with its antenna round (release 1.1), judgement and round 0's route (revision B)
      - 55.7
      - 192
      - 1.4 and 38.9
      - 1.6 and 49
+     - 2.2 and 46.3
    * - ECO rounds
      - 51.3 (35.3, 15.3, round 3 nothing to repair)
      - 98, 39 and 1.3
      - 53.5 (route 51.1), 42 (route 40), 1.6 (nothing to repair)
      - 52.4 (route 49.9), 42.0 (route 39.7), 1.7 (nothing to repair)
+     - 61.2 (route 58.9), 45.6 (route 43.5), 1.6 (nothing to repair)
    * - Marker round
      - none
      - none
      - 17.8 (resumed at 7120ef9)
      - 21.5
+     - 20.1
    * - Finish and hand-off views
      - 1
      - 5
      - 5
      - 6.4
+     - 5.9
    * - Sign-off command and own checks
      - 11
      - 22, the command alone
      - 39 at 7839b06 (35 for the command, the six faults 3.4 of them, 4 for the own checks)
      - 39.5 (35 for the command, the six faults 3.4 of them, 4.5 for the own checks)
+     - revision C's: 33.8 (31 for the command, its four faults 2.1 of them, 2.8 for the own
+       checks)
    * - Whole run
      - 127.5
      - over 300
      - not one run
      - 230 (revision B's side alone)
+     - 197 for revision B; revision C's sources, synthesis and ECO 16, finish and hand-off 2.6
 
 CI times
 --------
@@ -573,6 +609,10 @@ CI times
      - 8, beside r31's release 1.1 side
      - 1,082
      - 11
+   * - c5ccaa9
+     - 8, beside r32's ``make revb``
+     - 1,097
+     - 13
 
 The branch ``fixed-trunks`` was rebased onto main after r19b; the flow files of 6ddd6c4 and
 153f2ca are those of a0cade0 and b3b8d4c.
@@ -602,5 +642,7 @@ tried on its databases as r26a to r26e, the stopped ``make signoff`` r27 and the
 ``make signoff`` r28 that signs off release 1.1 again), ``r29_release_1_2.rst`` (release 1.1's
 archive, revision B's ECO steps and the restart r30, the overflow before round 0's route with
 r29a to r29c, the marker round, and r29, which signs off release 1.2 first),
-``r31_release_1_2.rst`` (the release run of 1.2, and the mutants of the seed 2 draw).
+``r31_release_1_2.rst`` (the release run of 1.2, and the mutants of the seed 2 draw),
+``r32_release_1_3.rst`` (revision C: the bench cases, release 1.2's database built again, the
+trial r32t on release 1.1's database, the ECO and its sign-off).
 ``signoff.csv`` holds the main figures as written by the sign-off command's ``--record``.
