@@ -9,10 +9,10 @@ weights, quantizes the four coefficients into one 32-bit word and writes it into
 later. Configuration is over AHB-Lite at 40 MHz. The block is hardened flat as one level,
 `nerine_ccs`, with our own Yosys and OpenROAD stages. Revision B (release 1.2) rounds half to
 even at the quantizer and at each lane's rescale, as an ECO on release 1.1's archived final
-database (`doc/interface.rst`, Rounding; `doc/plan.rst`, Revision B). Revision C (release 1.3)
-ends a LOAD in which ENABLE was seen at 0 in STOPPED after its handshake, so that a RUN always
-uses the staging and RSHIFT written before its last ENABLE, as an ECO on release 1.2's final
-database (`doc/interface.rst`, Control states; `doc/plan.rst`, Revision C).
+database (`doc/interface.rst`, Rounding; `doc/plan.rst`, Revision B). In revision C (release
+1.3) a LOAD in which ENABLE was seen at 0 ends in STOPPED after its handshake, so that a RUN
+always uses the staging and RSHIFT written before its last ENABLE. It is an ECO on release
+1.2's final database (`doc/interface.rst`, Control states; `doc/plan.rst`, Revision C).
 
 <img src="runs/nerine_ccs_revc_small.png" width="720" alt="Release 1.3 routed: eight SRAMs between the reserved met4 bands, logic in the north band and the centre spine">
 
@@ -22,8 +22,8 @@ Revision C's 33 cells and the wires of their nets are drawn in `runs/nerine_ccs_
 
 Release 1.2's figures are from the release run r31 at 84cbf5b (equal to r29's), release 1.3's
 from r32's sign-off run at 3ae7d98, both from the sign-off command unless a script is named.
-Release 1.1's are in `runs/r23_closure.rst`. The SRAM has only a typical view and its power is the 4 mW per macro of the
-specification, so SRAM paths, power and IR drop are estimates.
+Release 1.1's are in `runs/r23_closure.rst`. The SRAM has only a typical view and its power is
+the 4 mW per macro of the specification, so SRAM paths, power and IR drop are estimates.
 
 | Target | Specification | Release 1.2 | Release 1.3 | Met |
 |---|---|---|---|---|
