@@ -340,8 +340,21 @@ last CTRL write that set ENABLE (Control states in the interface specification).
 cleared by a CTRL write or a fabric reset and set again before that cycle enters RUN with the
 copy it took at its grant, which can hold an earlier RSHIFT (0 after a fabric reset), and no
 later LOAD follows. Software for those releases must not set ENABLE again until a LOAD that an
-earlier ENABLE started has ended, at most 32 ``clk_sample`` cycles after that ENABLE (step 4
-above).
+earlier ENABLE started has ended. Writes to the block hold that LOAD's grant off, and after a
+fabric reset the LOAD goes on only once the fabric side sees its request again. It is sure to
+have ended once 32 ``clk_sample`` cycles have passed with no write to the block and no fabric
+reset. Reads may go on meanwhile, but a STATUS read of STOPPED does not show that it has ended:
+STATE passes through a synchronizer, so it can still show the state from before the LOAD began,
+or the synchronizer's reset value after a fabric reset.
+
+The 32 cycles count from the end of the last write's data phase or the release of the last
+fabric reset, whichever is later, and follow from the handshake's steps as in the table above.
+The fabric side raises the grant at the first ``clk_fabric`` edge that comes after it sees the
+request and neither ends nor starts a write data phase. It therefore rises no later than the
+last of three times: 2 ``clk_sample`` cycles (one ``clk_fabric`` cycle) after the last write's
+data phase ends, 8 after the release (the synchronizer's third edge and one more), and edge 13
+counted from the ENABLE write that started the LOAD. The LOAD ends 18 edges after the grant
+rises (edges 13 to 31), so at most 31 cycles after the later of the last write and the release.
 
 It is an ECO on release 1.2's final database (``make revc``, see the plan's section Revision
 C), and its views are written to ``build/revc/handoff/`` and committed in ``handoff/revc/``.
